@@ -1,0 +1,187 @@
+boryeong-drs interface
+======================
+
+This is what the block shows at its ports and registers. The behaviour behind
+it is in *boryeong-drs specification*.
+
+Ports
+-----
+
+Every link is valid/ready: a transfer happens on a rising clock edge at which
+both are high. A sender holds valid and data steady until the transfer. All
+links but the ring are synchronous to ``clk_core``.
+
+==================  ===  =====  ====================================================
+port                dir  bits   meaning
+==================  ===  =====  ====================================================
+clk_core            in   1      core clock, 78 MHz
+clk_ring            in   1      ring clock, 20 MHz, asynchronous to clk_core
+rst_core_n          in   1      core reset, low active, asynchronous assertion
+rst_ring_n          in   1      ring reset, low active, asynchronous assertion
+desc_valid          in   1      parser descriptor valid
+desc_ready          out  1      block takes a descriptor
+desc_data           in   64     descriptor (below)
+desc_now            in   20     parser's current time in 256 ns ticks, every cycle
+tag_valid           out  1      tagged descriptor valid
+tag_ready           in   1      buffer manager takes it
+tag_data            out  84     tagged descriptor (below)
+head_valid          in   1      buffer manager returns a queue head
+head_ready          out  1      heap takes it
+head_flow           in   10     flow of the head
+head_time           in   20     release time of the head
+rel_valid           out  1      release strobe
+rel_ready           in   1      buffer manager takes it
+rel_flow            out  10     flow to release
+ring_in_valid       in   1      ring frame in (clk_ring)
+ring_in_ready       out  1
+ring_in_data        in   56
+ring_out_valid      out  1      ring frame out (clk_ring)
+ring_out_ready      in   1
+ring_out_data       out  56
+scan_en             in   1      scan shift enable
+test_mode           in   1      test mode (clock gates open, reset bypass, SRAMs off)
+scan_in             in   8      chain inputs (chain 7 on clk_ring)
+scan_out            out  8      chain outputs
+==================  ===  =====  ====================================================
+
+Descriptor and tagged descriptor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =========  ======================================
+bits        field      meaning
+==========  =========  ======================================
+16:0        handle     buffer handle, passed through
+26:17       flow       flow (0 is reserved and dropped)
+29:27       profile    delay profile
+43:30       length     frame length, passed through
+63:44       arrival    arrival time in ticks
+83:64       release    release time (tagged descriptor only)
+==========  =========  ======================================
+
+``tag_data[63:0]`` is the descriptor exactly as received, and
+``tag_data[83:64]`` its release time. Tagged descriptors leave in arrival order.
+A descriptor with flow 0 produces no tagged descriptor.
+
+Link behaviour
+~~~~~~~~~~~~~~
+
+* ``desc_ready`` is low during a core reset, during the sweep after it, while
+  the heap's lag is not zero, and while the pipeline is held by ``tag_ready``.
+  At most one descriptor is taken every four cycles.
+* ``head_ready`` is low during a core reset and its sweep and while the heap has
+  no room. A head with flow 0 is taken and discarded.
+* ``rel_valid`` stays high with ``rel_flow`` steady until ``rel_ready``.
+* The ring ports follow the same rules on ``clk_ring``. ``ring_in_ready`` is
+  low during a ring reset.
+
+The buffer manager must return at most one head per flow at a time (the head of
+its queue), and only for a flow that has been released or has no head in the
+block. After a core reset it must return the head of every non-empty queue
+again once ``head_ready`` rises, because the reset empties the heap. A release
+strobe for a flow always refers to the head most recently returned for it.
+
+Ring frames
+-----------
+
+A frame is one 56-bit beat.
+
+=======  =======  ===============================================
+bits     field    values
+=======  =======  ===============================================
+55:52    hop      instances still to pass before the target
+51:50    opcode   0 read, 1 write, 2 and 3 reserved (answered with error)
+49:48    status   0 request, 1 served, 2 error, 3 reserved
+47:32    address  register word address
+31:0     data     write data, or read data on the way back
+=======  =======  ===============================================
+
+A node claims a frame with hop 0 and status 0. It serves the access and sends
+the frame on with status 1 (or 2 for an unmapped address, a reserved opcode or
+a core in reset), read data in ``data`` for a read and the write data unchanged
+for a write, and hop still 0. Any other frame is sent on unchanged except that
+a hop above 0 is decreased by one. Frames leave in the order they arrived.
+
+Registers
+---------
+
+Addresses are word addresses. Unlisted addresses, and reserved bits on write,
+are ignored with status 1 for reserved bits and status 2 for unmapped
+addresses. Reserved bits read 0.
+
+=============  ================  ======  ===========  =====================================================
+address        name              access  reset        content
+=============  ================  ======  ===========  =====================================================
+0x0000         ID                RO      0x0D5C0001   block identity and revision
+0x0001         STATUS            mixed   0            bit 0 ``init`` (RO, sweep running); bit 1
+                                                      ``overdue`` (W1C, sticky, heap lag seen); bit 2
+                                                      ``root_due`` (RO, live); bit 3 reserved for the
+                                                      backlog flag of revision B; 31:4 reserved
+0x0002         SEED_DELAY        RW      0x2545F491   delay LFSR state; reads give the live state
+0x0003         SEED_JITTER       RW      0x9E3779B9   jitter LFSR state; reads give the live state
+0x0010         CNT_DESC          RO/C    0            descriptors taken (flow 0 included)
+0x0011         CNT_DESC_FLOW0    RO/C    0            descriptors dropped for flow 0
+0x0012         CNT_AGE_CLAMP     RO/C    0            arrivals raised by the age clamp
+0x0013         CNT_ORDER_CLAMP   RO/C    0            release times raised by the order clamp
+0x0014         CNT_HEAD          RO/C    0            heads taken (flow 0 included)
+0x0015         CNT_HEAD_FLOW0    RO/C    0            heads discarded for flow 0
+0x0016         CNT_RELEASE       RO/C    0            release transfers
+0x0017         CNT_TAG           RO/C    0            tagged descriptors sent
+0x0020 + p     CNT_PROFILE[p]    RO/C    0            descriptors of profile p (flow 0 excluded)
+0x0040 + p     PROFILE[p]        RW      0            7:0 ``rho``; 18:8 ``span``; 19 ``enable``;
+                                                      20 ``reorder`` (reserved, stored only); 31:21 reserved
+0x0400 + k     CDF[k]            RW      (none)       k = {profile[2:0], point[6:0]}; 19:0 delay in ticks;
+                                                      a write above 2^18 stores 2^18; 31:20 read 0
+0x0800 + f     FLOW_STATE[f]     RO      (swept)      {n[11:0], L[19:0]} of flow f
+=============  ================  ======  ===========  =====================================================
+
+RO/C counters are 32 bits and wrap. A write of any value clears them. W1C bits
+clear where a 1 is written. With ``PROFILES`` at 4, the addresses of profiles 4
+to 7 (CNT_PROFILE, PROFILE and CDF) are unmapped.
+
+Requests that meet
+------------------
+
+=========================================  ==============================================================
+case                                       outcome
+=========================================  ==============================================================
+ring write to CDF against a lookup         A lookup owns both CDF ports in its cycle of the slot. The
+                                           ring access waits for a free cycle (at most four) and then
+                                           completes. A lookup in the same slot reads the old or the
+                                           new entry; the order is free.
+ring write to PROFILE against a packet     A packet uses the profile word as it stands in its lookup
+                                           cycle; the order within that cycle is free.
+ring read of FLOW_STATE against the sweep  The ring read takes port 1 and the sweep waits a cycle.
+two packets of one flow, 4 cycles apart    The second sees the first's n and L (forwarded). It can
+                                           never be clamped below the first's release time.
+sweep against a packet of the same flow    The packet wins. The sweep leaves that entry until its
+                                           next pass.
+insert against pop                         Slot order as in the specification's *Operation slots*:
+                                           they alternate when both wait.
+head and release for one flow together     Cannot happen: a flow has at most one head in the block.
+ring frame during a core reset             Completes at once with status 2.
+ring frame during a ring reset             Lost; the ring master must time out and resend.
+counter write against its own increment    The write wins: the counter reads 0 after it.
+STATUS write of 1 to ``overdue`` while     The set wins: the bit stays 1.
+the lag is still not zero
+=========================================  ==============================================================
+
+Reset
+-----
+
+Each reset must be low for at least 200 ns with both clocks running. During
+``rst_core_n`` and the sweep after it (at most 540 clk_core cycles),
+``desc_ready`` and ``head_ready`` are low and ``tag_valid`` and ``rel_valid``
+are low. A descriptor, tag, head or release that had not completed its
+transfer when the reset began is lost. During ``rst_ring_n`` the ring ports
+take nothing and send nothing.
+
+Integration
+-----------
+
+* Give the two instances different LFSR seeds (SEED_DELAY and SEED_JITTER)
+  before traffic starts, or both directions draw the same sequence and a round
+  trip sees twice the delay variance it should.
+* After a core reset, rewrite the profile words (they reset to disabled) and
+  the seeds. The tables in CDF0 and CDF1 keep their contents.
+* The block's supply pins are met5 straps drawn at the chip grid's pitch, width
+  and offset given in *boryeong-drs specification*, Floorplan.

@@ -1,0 +1,430 @@
+boryeong-drs specification
+==========================
+
+boryeong-drs is the delay-line release scheduler of a 10GbE impairment
+emulator. It takes packet descriptors from the frame parser, draws a delay for
+each from its profile's distribution, adds correlated jitter per flow and hands
+the tagged descriptor to the packet buffer manager. The buffer manager keeps
+the per-flow queues and returns each new queue head. A pipelined heap sorts the
+heads by release time and sends a release strobe for each head that falls due.
+The chip carries two instances, one per direction.
+
+The block is one flat level in sky130hd, clocked at 78 MHz (12.82 ns), with
+eight SRAM macros. This document is the specification that the RTL, the
+reference model in ``model/`` and the testbench are written from. Ports and
+registers are in the interface description (*boryeong-drs interface*), and the
+review findings with their tests in *boryeong-drs design review*.
+
+Units
+-----
+
+=============  ===========  ================  ==============================================
+module         clock        memories          job
+=============  ===========  ================  ==============================================
+drs_ingress    clk_core                       parser link, ``now`` register, age clamp, flow-0 drop
+drs_delay      clk_core     CDF0, CDF1        LFSR draw, inverse-CDF lookup, interpolation
+drs_jitter     clk_core     FS0, FS1          Markov jitter, order clamp, flow-state sweep, tag output
+drs_heap       clk_core     L6, L7, L8, L9    1,023-entry heap, scheduler time, release output
+drs_regs       clk_core                       profiles, seeds, table window, counters, status
+drs_ring_node  clk_ring                       ring frames, hop count, bridge to clk_core
+=============  ===========  ================  ==============================================
+
+The wrappers ``drs_sram_512x32``, ``drs_sram_256x32``, ``drs_clock_gate``,
+``drs_sync`` and ``drs_reset_sync`` are the only modules that name kit cells.
+The top is ``drs_top``. Descriptors move north to south (parser, ingress,
+delay, jitter, tagged output). Heads enter from the south edge into the heap
+root, and releases leave from the root to the south edge.
+
+Time
+----
+
+All times are 20-bit counts of 256 ns ticks and wrap at 2^20. The block keeps
+no timebase. The parser drives its current time on ``desc_now`` every cycle,
+and the ingress registers it as ``now`` (no reset, so a core reset never moves
+it). Arrival stamps and due checks therefore share one counter.
+
+Time A is earlier than time B when the 20-bit difference A - B, read as a
+two's-complement number, is negative. This order is only meaningful while both
+times lie within half the wrap (2^19 ticks), so the design keeps every time in
+flight inside that window:
+
+* the ingress raises an arrival older than 2^17 ticks to now - 2^17,
+* table entries are at most 2^18 and jitter is at most 2047 ticks,
+* the flow-state sweep raises a last-release time older than 2^17 to now - 2^17,
+* the heap raises a returned head older than 2^17 (against the scheduler time
+  below) to that time - 2^17.
+
+A release time then lies between now - 2^17 and now + 2^18 + 2^11.
+
+Descriptor path
+---------------
+
+One descriptor enters every four cycles (19.5 Mpps at 78 MHz, against 14.88
+for minimum-size frames at 10GbE). The path is a fixed pipeline on that slot.
+Tagged descriptors leave in the order their descriptors arrived.
+
+Ingress
+~~~~~~~
+
+The descriptor fields are given in the interface description. A descriptor with
+flow 0 is accepted, counted and dropped. For every other descriptor the age
+``d = now - arrival`` (20-bit difference, signed) is checked:
+
+* d > 2^17: the arrival is taken as now - 2^17 and the age-clamp counter counts it,
+* d < 0 (an arrival ahead of ``now``): the arrival is taken as ``now`` and counted the same way,
+* otherwise the arrival is used as given.
+
+The clamped arrival is used only for the release time. The tagged descriptor
+carries the 64 descriptor bits exactly as received.
+
+Random draws
+~~~~~~~~~~~~
+
+The delay unit and the jitter unit each own a 32-bit Fibonacci LFSR with the
+polynomial x^32 + x^22 + x^2 + x + 1. One step is::
+
+    bit   = s[31] ^ s[21] ^ s[1] ^ s[0]
+    s     = {s[30:0], bit}
+
+Each descriptor that is not dropped advances both LFSRs by exactly 32 steps
+through a leap-forward network, and its draws are taken from the states after
+those steps. Draws do not depend on the profile or on whether the profile is
+enabled. The reset seeds are 0x2545F491 (delay) and 0x9E3779B9 (jitter). Both
+seeds can be written over the ring, and the two instances on a chip must be
+given different seeds before traffic starts (see *boryeong-drs interface*,
+Integration). A write of zero loads the reset seed instead, so an LFSR never
+locks up.
+
+Delay lookup
+~~~~~~~~~~~~
+
+The delay LFSR gives ``u = s[31:15]`` (17 bits). The product ``p = u x 127``
+(24 bits) gives the point ``i = p[23:17]`` (0 to 126) and the fraction
+``f = p[16:7]`` (0 to 1023). Scaling by 127 makes every one of the 127
+segments between the 128 table points interpolate (design review R7).
+
+Each profile has a 128-point table of 20-bit delays in ticks, each at most
+2^18. Profiles 0 to 3 are in CDF0 and profiles 4 to 7 in CDF1, at row
+``{profile[1:0], point}``. Port 0 reads point i and port 1 reads point i + 1 in
+the same cycle. With T0 and T1 those entries, the delay is::
+
+    delay = T0 + floor((T1 - T0) x f / 1024)
+
+where T1 - T0 is signed and the division is an arithmetic shift right by 10.
+The result lies between T0 and T1. When the descriptor's profile is disabled
+(profile word bit ``enable`` = 0), the delay is 0.
+
+``PROFILES`` (4 to 8) sets how many profiles exist. With 4, CDF1 is left out,
+profile[2] is ignored, and the ring addresses of profiles 4 to 7 answer with an
+error.
+
+Jitter
+~~~~~~
+
+The jitter LFSR gives ``v = s[31:20]`` (12 bits) and the normalized sample
+``r = v - 2048``, except that v = 0 gives r = -2047. So r lies in
+[-2047, +2047] whatever the profile's span.
+
+Each flow keeps its normalized jitter ``n`` (12-bit signed) in its flow-state
+word. With the profile's correlation ``rho`` (0 to 255) and span ``span`` (0 to
+2047 ticks), a packet computes::
+
+    n_new  = floor((rho x n_prev + (256 - rho) x r + 128) / 256)
+    jitter = floor((n_new x span + 1024) / 2048)
+
+Both divisions are arithmetic shifts, so both results are rounded to nearest
+with halves rounded up. n_new lies in [-2047, +2047] and is stored for the
+next packet of the flow, and |jitter| is at most ``span``. Running the
+recurrence on the normalized sample keeps its step at least 1/256 of a full
+sample, so a high correlation keeps the spread instead of freezing it at 0 or
+at an old value (design review R9 and second-review case 3). When the profile
+is disabled the jitter is 0, but ``n_new`` is still computed and stored.
+
+Release time and order clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unclamped release time is ``t = arrival' + delay + jitter`` (20-bit wrap,
+arrival' the clamped arrival). With ``L`` the flow's last release time, the
+order clamp gives ``t' = L`` when t is earlier than L, and t otherwise, and
+counts each raise in the order-clamp counter. The flow-state word is written
+back as ``{n_new, t'}``. The tagged descriptor carries t'.
+
+The profile word has a reserved read/write bit ``reorder``. In this revision it
+is only stored. The metal-only respin lets it bypass the clamp (t' = t).
+
+Flow state
+~~~~~~~~~~
+
+Flow f's state is in FS(f[9]) at row f[8:0], as ``{n[11:0], L[19:0]}``
+(n in bits 31:20). Port 0 serves the packet's read and write and the sweep's
+writes. Port 1 serves the sweep's reads and ring reads.
+
+Two packets of one flow can arrive four cycles apart. The second packet must
+see the first one's ``n_new`` and ``t'`` whether or not the first write has
+reached the macro, so the jitter unit forwards its last writes to a read of
+the same flow.
+
+The sweep keeps every L within 2^17 of ``now``. It reads rows in turn on port 1
+(both macros at one row), and when an entry's ``now - L`` exceeds 2^17, writes
+it back as ``{n, now - 2^17}`` on port 0 in a cycle that no packet uses. A
+packet of the same flow always wins: if a packet of that flow is in the
+pipeline, the sweep leaves that entry for the next pass. A pass over all 1,024
+flows takes at most 2,048 cycles (26 us), far inside the 2^17-tick (33.5 ms)
+margin. After a core reset the sweep first writes every entry as
+``{0, now - 2^17}`` (512 cycles, both macros in parallel).
+
+Heap
+----
+
+The heap keeps one entry per backlogged flow: flow (10 bits) and release time
+(20 bits). Flows 1 to 1,023 fit exactly in 1,023 nodes, and flow 0 marks an
+empty node. Level j holds 2^j nodes (level 0 is the root). Every node is
+earlier than or equal to its children. Entries with equal times may leave in
+either order.
+
+=========  =================  =========================  =================
+level      storage            node word                  vacancy count
+=========  =================  =========================  =================
+0 to 5     flip-flops         flow, time                 10 down to 5 bits, flops
+6, 7       256x32 macro       flow, time in bits 29:0    4 and 3 bits, flop arrays
+8          256x32 macro       count in 31:30, flow, time in the word
+9          512x32 macro       flow, time                 none (empty is flow 0)
+=========  =================  =========================  =================
+
+Each node also counts the empty slots in its subtree. An insert compares its
+entry with the node, keeps the earlier one there and carries the later one to a
+child whose subtree has room. A pop moves the earlier child up into the hole,
+and the hole follows that child down. Empty nodes only ever have empty
+subtrees. Both operations go top-down, one level per cycle.
+
+Operation slots
+~~~~~~~~~~~~~~~
+
+The root starts an operation every second cycle. At each slot:
+
+* a pop is ready when the root is valid and due and the release register is empty,
+* an insert is ready when a head waits in the heap's input register,
+* a ready pop wins unless the slot before was also a pop and an insert is ready,
+* otherwise a ready insert goes, else a ready pop, else nothing.
+
+So when both wait they alternate, one insert and one pop every four cycles.
+A root that falls due is popped at the latest at the third slot edge after it
+and ``rel_valid`` rises at most four cycles after the root fell due (counted
+from the edge at which the registered root and scheduler time first make it
+due). Seen at the ports this is at most five edges after the edge that samples
+the ``desc_now`` value that makes the earliest held head due.
+
+Pipeline and bypass
+~~~~~~~~~~~~~~~~~~~
+
+In its cycle at level j, an operation reads the two children of its node at
+level j+1 (port 0 the even child, port 1 the odd one), compares and selects,
+sends the chosen child's index to level j+2 as the next read address, and
+writes its node at level j. Writes to level 5 and to the SRAM levels go through
+one write register per level and reach the storage a cycle later, so each
+level's reads and writes fall on alternate cycles and the ports never collide.
+The operation two cycles behind reads children that the write register may
+still hold, so these levels bypass from the write register. Levels 0 to 4 are
+written directly.
+
+The SRAM stages have half a cycle from read data (after the falling edge) to
+the next macro's address pins. To keep the bypass off that path, each stage
+compares port 0 against port 1 and the write register against each port in
+parallel, and the address match, registered at the start of the cycle, picks
+the result. Only the chosen-child bit of the next address depends on the
+compare. Both ports take that bit on one address index, chosen so that its
+pins lie nearest the band between the macro rows (addr[8:7] on L9, addr[7:4] on
+the 256-row macros, with the remaining bits mapped so that each node's two
+children share every other bit).
+
+Scheduler time
+~~~~~~~~~~~~~~
+
+The due check does not use ``now`` directly. The heap keeps a scheduler time
+``sched`` and a 24-bit lag ``lag``, and every cycle:
+
+* with the root empty: ``sched = now``, ``lag = 0``, and the saturation flag clears,
+* otherwise, with ``delta = now - now_previous`` (20-bit, unsigned),
+  ``total = lag + delta`` (saturating at 2^24 - 1, which sets the saturation
+  flag), ``room = root_time + 2^17 - sched`` (signed, 0 if negative) and
+  ``step = min(total, room)``: ``sched = sched + step``, ``lag = total - step``.
+
+The root is due when ``sched - root_time`` (20-bit, signed) is zero or
+positive. While the root is no more than 2^17 ticks overdue, sched equals now.
+Once it is, sched stops at root + 2^17 and the lag grows. Every later head
+already held is then compared against a time that never leads the root by more
+than 2^17, so it stays due or future as it should (design review R2 and
+second-review case 2).
+
+While ``lag`` is not zero or the saturation flag is set, ``desc_ready`` is low,
+so no new descriptor can take a time that would wrap past the held ones, and
+status bit ``overdue`` is set (sticky, write 1 to clear). When ``rel_ready``
+returns, each pop lets sched jump forward by up to the lag, so the held heads
+leave at the full pop rate in order, and ``desc_ready`` returns once the lag is
+zero. A stall of more than 2^24 ticks (4.29 s) saturates the lag, and then
+``desc_ready`` stays low until the heap is empty.
+
+Head input
+~~~~~~~~~~
+
+``head_ready`` is high when the heap's input register is empty, the core is out
+of reset and its sweep, and the heap has room. A head with flow 0 is taken,
+counted and discarded. Any other head whose time is more than 2^17 earlier than
+``sched`` is raised to ``sched - 2^17`` before it enters the heap, so a time
+that the order clamp did not bound (the respin's reorder option) cannot read as
+future.
+
+Release
+~~~~~~~
+
+A pop loads the root's flow into the release register, which drives
+``rel_valid`` and ``rel_flow`` until ``rel_ready``. The heap exports
+``root_due`` and the release handshake to the status logic.
+
+Reset sweep
+~~~~~~~~~~~
+
+Levels 0 to 5 and the vacancy flops are cleared by the reset. After the reset
+the SRAM levels are written empty (flow 0, and on L8 a count of 2), one row
+per cycle, 512 cycles on L9 and the others in parallel. ``head_ready`` and
+``desc_ready`` stay low until both this sweep and the flow-state sweep are
+done, and status bit ``init`` is high meanwhile.
+
+Registers and ring
+------------------
+
+The register ring is daisy-chained through both instances on the chip. A node
+claims a frame whose hop count is zero and whose status is still a request,
+serves it and passes it on marked served or errored. Every other frame is
+passed on with the hop count less one (a frame at hop 0 that was already served
+passes untouched), so the block needs no identity strap and the second
+instance never claims a frame that the first served (design review R5).
+
+A claimed frame crosses to clk_core by a four-phase level handshake: the ring
+half raises a request with address, opcode and data held, the core half sees it
+through a two-flop synchronizer, serves it and raises an acknowledge with the
+read data held, the ring half takes the data and drops its request, and the
+core half then drops its acknowledge. Only the request, acknowledge and state
+flops have a reset. Address, data and read-data holding flops have none and are
+loaded only at the start of a new request, so a reset in the other domain
+cannot change them while they are being read (second-review case 5).
+
+Clocks, resets and modes
+------------------------
+
+=========  ===================  ===========================  ===================================
+clock      period               enters                       reaches
+=========  ===================  ===========================  ===================================
+clk_core   12.82 ns (78 MHz)    north edge, middle           everything but the ring node
+clk_ring   50 ns (20 MHz)       west edge                    ring node, ring half of the bridge
+=========  ===================  ===========================  ===================================
+
+The clocks are asynchronous. ``rst_core_n`` and ``rst_ring_n`` are asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. Each is also synchronized into the other domain, and either reset
+clears both halves of the bridge, so request and acknowledge restart low
+together and a reset never looks like a new request.
+
+========================  ===================================================================
+reset                     effect
+========================  ===================================================================
+``rst_core_n`` alone      clears the core logic, the registers (to their reset values), the
+                          counters and the core half of the bridge; ``now`` and the SRAM
+                          contents stay; both sweeps run after release; the ring keeps
+                          running and a frame claimed meanwhile completes at once with error
+                          status
+``rst_ring_n`` alone      clears the ring node and the ring half of the bridge, and, through
+                          its synchronized copy, the core half; registers and traffic are
+                          untouched; a frame in the node is lost
+both                      both of the above
+========================  ===================================================================
+
+Each reset must be held low for at least 200 ns (four clk_ring cycles, about
+16 clk_core cycles) with both clocks running. That covers the two-stage
+synchronizers of both domains and the bridge's handshake, and it is the length
+the testbench applies. After ``rst_core_n`` rises, ``desc_ready`` and
+``head_ready`` stay low for the reset synchronizer and the 512-cycle sweep (at
+most 540 cycles). After ``rst_ring_n`` rises, the node takes frames again after
+at most three clk_ring cycles. No port accepts a transfer while the logic
+behind it is in reset or in its sweep.
+
+Contents of the buffer manager's queues are not the block's. After a core reset
+the buffer manager must return the head of every non-empty queue again once
+``head_ready`` rises (second-review case 1); the interface description gives
+this rule.
+
+=======  ===============================  ================================
+mode     clocks                           held
+=======  ===============================  ================================
+func     clk_core 12.82 ns, clk_ring 50   ``scan_en`` = 0, ``test_mode`` = 0
+shift    both 50 ns                       ``scan_en`` = 1, ``test_mode`` = 1
+=======  ===============================  ================================
+
+Full scan has eight chains: seven on clk_core and one on clk_ring, so no chain
+crosses a domain. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind
+``drs_clock_gate`` with their test enable on ``test_mode``. In ``test_mode`` the
+reset synchronizers pass the reset pin and the SRAM chip selects are off.
+
+Memories
+--------
+
+==========  ==================================  =========  ======================  =================
+instance    macro                               rows used  port 0 (RW)             port 1 (R)
+==========  ==================================  =========  ======================  =================
+CDF0, CDF1  sky130_sram_2kbyte_1rw1r_32x512_8   512        point i; ring access    point i+1
+FS0, FS1    sky130_sram_2kbyte_1rw1r_32x512_8   512        packet read and write   sweep, ring read
+L6, L7, L8  sky130_sram_1kbyte_1rw1r_32x256_8   64/128/256 even child; writes      odd child
+L9          sky130_sram_2kbyte_1rw1r_32x512_8   512        even child; writes      odd child
+==========  ==================================  =========  ======================  =================
+
+The macros register their inputs on the rising edge and give read data after
+the falling edge, so every read has half a cycle (6.41 ns) to reach its first
+register or the next address. Their Liberty is typical only, and sign-off
+derates it by 10%. The kit's only hot view of a similar macro (the older
+32x256 one at 100 C) gives 5.9 to 7.8 ns from the falling edge, more than the
+half cycle, so every slack that ends at or starts from an SRAM pin is an
+estimate.
+
+Floorplan
+---------
+
+The core is long and narrow (about 4:1) between the parser on the north side
+and the buffer manager on the south side. Its height is set by the macro
+stack: a 40 um channel, the north row (416.5 um), a band of about 230 um for
+the pipelines, the south row (416.5 um), and a 40 um channel. Its width follows
+from the starting utilization of 45%, counted as cells, taps and macros over
+the core.
+
+The north row (R0, port 0 facing the band) holds CDF0, CDF1, FS0 and FS1 from
+west to east with gaps of at least 60 um for their west-face pins. The south
+row (MX, port 0 facing the band) holds L6, L7, L8 and L9 from west to east with
+channels of about 100 um for each level's logic, so the level buses run macro
+to macro along the long axis. The heap root and flop levels fill the south-west
+area west of L6. The ring node and registers sit at the west end and the
+tagged output at the east end.
+
+Parser pins are on the north edge west of CDF0. Head and release pins are on
+the south edge below the heap root, and tagged-output pins on the south edge
+east of L9. Ring, scan, clk_ring and reset pins are on the west edge. clk_core
+enters from the north between CDF1 and FS0.
+
+The grid has met1 rails, met4 straps and met5 straps. The met5 straps cross
+every macro, join the macros' met4 supply stripes, and are the block's supply
+pins, drawn at the chip grid's pitch, width and offset (*boryeong-drs
+interface*, Integration). Signals stay on met1 to met4.
+
+Spare-cell clusters (two-input gates, an inverter, a mux, a tie cell and one
+scan flop each) make up 3% of the cell area, about 1,500 cells in 200 or more
+clusters on a grid of about 130 um, which puts one within 150 um of every flop.
+Their flops are clocked by clk_core's tree and their inputs are tied.
+
+Metal-only respin
+-----------------
+
+Revision B carries two changes on spare cells alone: the per-profile reorder
+bit, which forces the clamp select in the flow-state loop to pass the
+unclamped time, and a sticky backlog flag in bit 3 of the status register, set
+when the root is still due in the cycle after a release and cleared by writing
+1. The base design brings ``root_due``, the release handshake and the clamp
+select near spare clusters, and keeps at least 1 ns of setup slack on the
+clamp select.
