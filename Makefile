@@ -1,0 +1,170 @@
+# boryeong-drs build
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all kit synth floorplan place ci-flow equiv equiv-synth equiv-flow early check-floorplan \
+	picture ci clean cts route signoff FORCE
+
+BUILD ?= build
+OUT := $(BUILD)/drs
+KIT := $(BUILD)/kit
+LOGS := $(OUT)/logs
+PDK_ROOT ?= /opt/pdk
+
+# design
+DESIGN := design.json
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN)")).get("$(1)") or []; print(value if isinstance(value, str) else " ".join(value))' 2>/dev/null)
+TOP := $(call design_field,top)
+RTL := $(call design_field,files)
+INCLUDES := $(call design_field,inc)
+UNLISTED := $(filter-out $(RTL),$(wildcard rtl/*.sv))
+
+FUNC_SDC := constraints/drs_func.sdc
+SHIFT_SDC := constraints/drs_shift.sdc
+FLOW_SDC := constraints/drs_flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# SRAM views for the flow
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_LIBS := $(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
+KIT_LEFS := $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef)
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+export DRS_OUT := $(OUT)
+export DRS_KIT := $(KIT)
+export DRS_SDC := $(FLOW_SDC)
+export DRS_FUNC_SDC := $(FUNC_SDC)
+export DRS_SHIFT_SDC := $(SHIFT_SDC)
+export DRS_THREADS := $(THREADS)
+export DRS_TOP := $(TOP)
+export DRS_RTL := $(RTL)
+export DRS_INCLUDES := $(INCLUDES)
+export DRS_SRAMS := $(SRAMS)
+export PDK_ROOT
+
+# A stamp holds the hashes of a stage's inputs and its command. It is rewritten only when that
+# content changes, so a stage runs again for new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); \
+	{ printf '%s\n' '$(strip $(2))' '$(TOOL_VERSIONS)'; sha256sum $(1) /dev/null; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else chmod a+r $$new; mv $$new $@; fi
+endef
+
+all: place
+
+# run-time SRAM views
+# The kit's Liberty limits address and mask pins to 0.04 ns, which no cell meets, and its LEFs carry
+# no antenna data. The copies drop the first and give every input pin a gate area.
+kit: $(KIT_LIBS) $(KIT_LEFS)
+
+$(KIT)/%_TT_1p8V_25C.lib: FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); \
+	sed '/^ *max_transition *: *0\.04 *;/d' $(SRAM_VIEWS)/lib/$(@F) > $$new; \
+	if grep -q 'max_transition *: *0\.04' $$new; then echo "kit: $(@F) still limits a pin to 0.04 ns"; rm $$new; exit 1; fi; \
+	if cmp -s $$new $@; then rm $$new; else chmod a+r $$new; mv $$new $@; echo "kit: wrote $@"; fi
+
+$(KIT)/%.lef: FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); \
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_VIEWS)/lef/$(@F) > $$new; \
+	if [ $$(grep -c ANTENNAGATEAREA $$new) -ne $$(grep -c 'DIRECTION INPUT' $$new) ]; then echo "kit: $(@F) has an input pin without a gate area"; rm $$new; exit 1; fi; \
+	if cmp -s $$new $@; then rm $$new; else chmod a+r $$new; mv $$new $@; echo "kit: wrote $@"; fi
+
+# synthesis
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.stamp: $(KIT_LIBS) $(KIT_LEFS) FORCE
+	@if [ -z "$(TOP)" ] || [ -z "$(RTL)" ]; then echo "synth: $(DESIGN) gives no top or no files"; exit 1; fi
+	@if [ -n "$(UNLISTED)" ]; then echo "synth: warning: $(DESIGN) does not list $(UNLISTED)"; fi
+	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(KIT_LIBS) $(KIT_LEFS) $(CELL_LIB),$(SYNTH) $(TOP) $(RTL) $(INCLUDES))
+
+$(OUT)/synth.v: $(OUT)/synth.stamp
+	@mkdir -p $(LOGS)
+	rm -rf $(OUT)/synth_stages
+	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
+
+# physical stages
+# Each stage reads the database of the one before and writes its own .odb and .def.
+FLOW_SHARED = $(filter-out $(wildcard flow/[0-9]_*.tcl) flow/picture.tcl,$(wildcard flow/*.tcl))
+
+define stage
+$(OUT)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) $(FLOW_SHARED) flow/$(1).tcl $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS),$(PNR) flow/$(1).tcl)
+
+$(OUT)/$(1).odb $(OUT)/$(1).def &: $(OUT)/$(1).stamp
+	@mkdir -p $(LOGS)
+	$(PNR) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	@test -s $(OUT)/$(1).odb -a -s $(OUT)/$(1).def || { echo "$(1): no database or DEF written"; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,$(OUT)/synth.v))
+$(eval $(call stage,2_scan_swap,$(OUT)/1_floorplan.odb))
+$(eval $(call stage,3_global_place,$(OUT)/2_scan_swap.odb))
+$(eval $(call stage,4_scan_stitch,$(OUT)/3_global_place.odb))
+$(eval $(call stage,5_spares,$(OUT)/4_scan_stitch.odb))
+$(eval $(call stage,6_detail_place,$(OUT)/5_spares.odb))
+
+floorplan: $(OUT)/1_floorplan.odb
+place: $(OUT)/6_detail_place.odb
+
+# CI stops after the chains are stitched on the first global placement.
+ci-flow: $(OUT)/4_scan_stitch.def $(OUT)/4_scan_stitch.v
+
+$(OUT)/4_scan_stitch.v: $(OUT)/4_scan_stitch.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(OUT)/write_netlist.tcl
+	$(PNR) $(OUT)/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
+	@test -s $@
+
+STAGE ?= 6_detail_place
+picture: $(OUT)/$(STAGE).def
+	QT_QPA_PLATFORM=offscreen DRS_STAGE=$(STAGE) openroad -exit flow/picture.tcl
+
+# equivalence
+equiv: equiv-synth equiv-flow
+
+equiv-synth: $(OUT)/synth.v
+	$(EQUIV) --netlist $(OUT)/synth.v --hints $(OUT)/synth_stages --work $(OUT)/equiv/synth \
+		--lib $(CELL_LIB) $(addprefix --lib ,$(KIT_LIBS))
+
+equiv-flow: $(OUT)/4_scan_stitch.v
+	$(EQUIV) --scan --netlist $(OUT)/4_scan_stitch.v --hints $(OUT)/synth_stages --work $(OUT)/equiv/flow \
+		--lib $(CELL_LIB) $(addprefix --lib ,$(KIT_LIBS))
+
+# sign-off on the placed database
+early: $(OUT)/4_scan_stitch.def
+	signoff run signoff/drs.toml --early $< --out $(BUILD)/signoff/drs.early -j $(THREADS)
+
+check-floorplan: $(OUT)/4_scan_stitch.def
+	python3 scripts/check_floorplan.py $<
+
+# The testbench and the flow are independent, so a failure of one still lets the other report.
+ci:
+	@failed=""; \
+	signoff run signoff/drs.toml --only lock,design,bench --out $(BUILD)/signoff/drs.ci -j $(SIM_THREADS) || failed="$$failed bench"; \
+	if $(MAKE) ci-flow; then \
+		$(MAKE) equiv || failed="$$failed equiv"; \
+		$(MAKE) early || failed="$$failed early"; \
+		$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	else \
+		failed="$$failed ci-flow"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+# later stages
+cts route signoff:
+	@echo "$@: the flow has no $@ stage yet"
+	@exit 1
+
+clean:
+	rm -rf $(OUT) $(KIT) $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs.early
+
+FORCE:
