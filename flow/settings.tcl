@@ -1,0 +1,315 @@
+# Physical flow settings, by stage
+
+# Paths
+set out_dir $::env(DRS_OUT)
+set kit_dir $::env(DRS_KIT)
+set sdc_file $::env(DRS_SDC)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+set pdk_dir $::env(PDK_ROOT)/sky130A
+set cell_dir $pdk_dir/libs.ref/sky130_fd_sc_hd
+set rules_dir $pdk_dir/libs.tech/openlane
+
+set top_module drs_top
+set stage_start [clock seconds]
+
+# Views
+set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+set sram_2k sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_1k sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_masters [list $sram_2k $sram_1k]
+
+# The run-time copies of the SRAM views carry antenna gate areas (LEF) and drop the
+# 40 ps address pin slew limit (Liberty) that no cell meets at the slow corner.
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+  lappend sram_lefs $kit_dir/$master.lef
+  lappend sram_libs $kit_dir/${master}_TT_1p8V_25C.lib
+}
+foreach view [concat $sram_lefs $sram_libs] {
+  if {![file exists $view]} {
+    error "run-time view $view is missing"
+  }
+}
+
+# Corners
+set slow_corner ss_100C_1v60
+set typical_corner tt_025C_1v80
+set fast_corner ff_n40C_1v95
+set corner_rules [dict create $slow_corner max $typical_corner nom $fast_corner min]
+
+# The SRAMs have a typical view only, so that view is read at every corner.
+define_corners $slow_corner $typical_corner $fast_corner
+foreach corner [dict keys $corner_rules] {
+  read_liberty -corner $corner $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
+  foreach lib $sram_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Floorplan
+set core_utilization 0.45
+
+# The check of a placed DEF allows for the buffers that placement and repair add.
+set utilization_tolerance 0.02
+set core_margin 10.0
+set site_name unithd
+set macro_halo 10.0
+set outer_channel 40.0
+set band_height 230.0
+
+# macro rows, west to east
+set north_row {cdf0 cdf1 fs0 fs1}
+set north_orient R0
+set north_start 600.0
+set north_gap 60.0
+set south_row {l6 l7 l8 l9}
+set south_orient MX
+set south_start 1500.0
+set south_gap 100.0
+set east_reserve 300.0
+
+# Each macro is found among the SRAMs by a pattern on its instance name, whichever
+# hierarchy separator the netlist uses.
+set macro_patterns {
+  cdf0 *g_table*0*u_cdf?u_macro
+  cdf1 *g_table*1*u_cdf?u_macro
+  fs0 *g_state*0*u_fs?u_macro
+  fs1 *g_state*1*u_fs?u_macro
+  l6 *u_l6?u_macro
+  l7 *u_l7?u_macro
+  l8 *u_l8?u_macro
+  l9 *u_l9?u_macro
+}
+
+# Each SRAM's top edge goes 0.8 um above a multiple of 6.9 um from the die origin,
+# where the macro's pins meet the routing grid cleanly.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# Pins, by interface
+set pin_edges {
+  desc_ north
+  clk_core north
+  tag_ south
+  head_ south
+  rel_ south
+  ring_in_ west
+  ring_out_ west
+  scan_ west
+  test_mode west
+  clk_ring west
+  rst_ west
+}
+set pin_corner_keepout 20.0
+set pin_macro_clearance 20.0
+set root_pin_span 600.0
+
+# Taps and power grid
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 100.0
+set strap_offset 50.0
+
+# The met5 straps are the chip grid over the block and the block's supply pins.
+# Pitch and offsets count from the die origin, for VPWR and VGND alike.
+set chip_grid_width 3.2
+set chip_grid_pitch 40.0
+set chip_grid_vpwr_offset 15.0
+set chip_grid_vgnd_offset 35.0
+
+# Global placement
+set place_density 0.45
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_padding 1
+
+# Scan
+set scan_chains 8
+set scan_domains {clk_core 7 clk_ring 1}
+set scan_twins {
+  dfxtp sdfxtp
+  dfxbp sdfxbp
+  dfrtp sdfrtp
+  dfrtn sdfrtn
+  dfrbp sdfrbp
+  dfstp sdfstp
+  dfsbp sdfsbp
+  dfbbp sdfbbp
+  dfbbn sdfbbn
+  edfxtp sedfxtp
+  edfxbp sedfxbp
+}
+set sync_modules {drs_sync drs_reset_sync}
+
+# Spare cells
+set spare_prefix spare_
+set spare_pitch 130.0
+set spare_reach 150.0
+set spare_share 0.03
+set spare_gates {
+  sky130_fd_sc_hd__nand2_1
+  sky130_fd_sc_hd__nor2_1
+  sky130_fd_sc_hd__and2_1
+  sky130_fd_sc_hd__or2_1
+  sky130_fd_sc_hd__xor2_1
+}
+set spare_inverter sky130_fd_sc_hd__inv_1
+set spare_mux sky130_fd_sc_hd__mux2_1
+set spare_tie $tie_cell
+set spare_flop sky130_fd_sc_hd__sdfxtp_1
+
+# Repair, detailed placement and reports
+set port_buffer sky130_fd_sc_hd__buf_2
+set sram_pin_buffer sky130_fd_sc_hd__buf_2
+set setup_margin 0.0
+set worst_paths 20
+set congestion_adjustment 0.3
+
+# Wire RC per corner
+# Values per micron come from the kit's extraction rules: a wire of minimum width over
+# the substrate with a neighbour one free track away on each side. Rule layer 1 is li1.
+proc read_rule_layer {rules_file rule_layer spacing} {
+  set channel [open $rules_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines "Metal $rule_layer OVER 0"]
+  set rows {}
+  foreach line [lrange $lines [expr {$start + 2}] end] {
+    if {[string match END* $line]} {
+      break
+    }
+    lappend rows $line
+  }
+  set previous [lindex $rows 0]
+  foreach row $rows {
+    if {[lindex $row 0] >= $spacing} {
+      break
+    }
+    set previous $row
+  }
+  lassign $previous distance_a coupling_a fringe_a resistance
+  lassign $row distance_b coupling_b fringe_b
+  set weight [expr {$distance_b > $distance_a ? ($spacing - $distance_a) / ($distance_b - $distance_a) : 0.0}]
+  set weight [expr {min(max($weight, 0.0), 1.0)}]
+  set coupling [expr {$coupling_a + $weight * ($coupling_b - $coupling_a)}]
+  set fringe [expr {$fringe_a + $weight * ($fringe_b - $fringe_a)}]
+  return [list $resistance [expr {2.0 * ($coupling + $fringe)}]]
+}
+
+proc set_corner_rc {} {
+  set tech [[ord::get_db] getTech]
+  set units [$tech getDbUnitsPerMicron]
+  set rule_layer 1
+  foreach layer_name {li1 met1 met2 met3 met4 met5} {
+    set layer [$tech findLayer $layer_name]
+    set pitch [expr {double([$layer getPitch]) / $units}]
+    set width [expr {double([$layer getWidth]) / $units}]
+    dict for {corner rules} $::corner_rules {
+      set rc [read_rule_layer $::rules_dir/rules.openrcx.sky130A.$rules.calibre $rule_layer [expr {2 * $pitch - $width}]]
+      set_layer_rc -corner $corner -layer $layer_name -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+      dict set ::layer_rc $corner $layer_name $rc
+    }
+    incr rule_layer
+  }
+
+  # Estimates take the mean of the two routing directions.
+  dict for {corner layers} $::layer_rc {
+    set signal_r [expr {([lindex [dict get $layers met2] 0] + [lindex [dict get $layers met3] 0]) / 2}]
+    set signal_c [expr {([lindex [dict get $layers met2] 1] + [lindex [dict get $layers met3] 1]) / 2}]
+    set clock_r [expr {([lindex [dict get $layers met3] 0] + [lindex [dict get $layers met4] 0]) / 2}]
+    set clock_c [expr {([lindex [dict get $layers met3] 1] + [lindex [dict get $layers met4] 1]) / 2}]
+    set_wire_rc -corner $corner -signal -resistance $signal_r -capacitance $signal_c
+    set_wire_rc -corner $corner -clock -resistance $clock_r -capacitance $clock_c
+    puts [format "wire rc %s: signal %.4g kohm/um %.4g pF/um, clock %.4g kohm/um %.4g pF/um" \
+      $corner $signal_r $signal_c $clock_r $clock_c]
+  }
+}
+
+# Stage database
+proc open_stage {stage} {
+  read_db $::out_dir/$stage.odb
+  read_sdc $::sdc_file
+  set_corner_rc
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+  write_db $::out_dir/$stage.odb
+  write_def $::out_dir/$stage.def
+}
+
+# Centre of an instance in microns
+proc centre {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Utilization: cells, taps and macros over the core
+proc utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$used / $core_area}]
+}
+
+# Spare map: one row per spare cell
+proc write_spare_map {file} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set channel [open $file w]
+  puts $channel "cluster,instance,master,x_um,y_um"
+  foreach inst [$block getInsts] {
+    if {![regexp "^${::spare_prefix}(\[0-9\]+)_" [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $channel [format "%s,%s,%s,%.3f,%.3f" $cluster [$inst getName] [[$inst getMaster] getName] \
+      [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+  }
+  close $channel
+}
+
+# One summary line per stage
+proc write_summary {stage args} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+  set line [format "stage=%s seconds=%d cells=%d cell_area_um2=%.0f utilization_pct=%.2f" \
+    $stage [expr {[clock seconds] - $::stage_start}] $cells $area [expr {100 * [utilization]}]]
+  foreach {key value} $args {
+    append line " $key=$value"
+  }
+  puts $line
+  set channel [open $::report_dir/$stage.summary w]
+  puts $channel $line
+  close $channel
+}
