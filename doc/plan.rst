@@ -134,7 +134,7 @@ word. With the profile's correlation ``rho`` (0 to 255) and span ``span`` (0 to
 
 Both divisions are arithmetic shifts, so both results are rounded to nearest
 with halves rounded up. n_new lies in [-2047, +2047] and is stored for the
-next packet of the flow, and |jitter| is at most ``span``. Running the
+next packet of the flow, and the magnitude of ``jitter`` is at most ``span``. Running the
 recurrence on the normalized sample keeps its step at least 1/256 of a full
 sample, so a high correlation keeps the spread instead of freezing it at 0 or
 at an old value (design review R9 and second-review case 3). When the profile
@@ -182,14 +182,15 @@ empty node. Level j holds 2^j nodes (level 0 is the root). Every node is
 earlier than or equal to its children. Entries with equal times may leave in
 either order.
 
-=========  =================  =========================  =================
-level      storage            node word                  vacancy count
-=========  =================  =========================  =================
-0 to 5     flip-flops         flow, time                 10 down to 5 bits, flops
-6, 7       256x32 macro       flow, time in bits 29:0    4 and 3 bits, flop arrays
-8          256x32 macro       count in 31:30, flow, time in the word
-9          512x32 macro       flow, time                 none (empty is flow 0)
-=========  =================  =========================  =================
+=======  ============  =======================  ==========================
+level    storage       node word                vacancy count
+=======  ============  =======================  ==========================
+0 to 5   flip-flops    flow, time               10 down to 5 bits, flops
+6, 7     256x32 macro  flow, time in bits 29:0  4 and 3 bits, flop arrays
+8        256x32 macro  count in 31:30, flow,    in the word
+                       time
+9        512x32 macro  flow, time               none (empty is flow 0)
+=======  ============  =======================  ==========================
 
 Each node also counts the empty slots in its subtree. An insert compares its
 entry with the node, keeps the earlier one there and carries the later one to a
@@ -368,14 +369,14 @@ reset synchronizers pass the reset pin and the SRAM chip selects are off.
 Memories
 --------
 
-==========  ==================================  =========  ======================  =================
-instance    macro                               rows used  port 0 (RW)             port 1 (R)
-==========  ==================================  =========  ======================  =================
-CDF0, CDF1  sky130_sram_2kbyte_1rw1r_32x512_8   512        point i; ring access    point i+1
-FS0, FS1    sky130_sram_2kbyte_1rw1r_32x512_8   512        packet read and write   sweep, ring read
-L6, L7, L8  sky130_sram_1kbyte_1rw1r_32x256_8   64/128/256 even child; writes      odd child
-L9          sky130_sram_2kbyte_1rw1r_32x512_8   512        even child; writes      odd child
-==========  ==================================  =========  ======================  =================
+==========  ==================================  ==========  ======================  =================
+instance    macro                               rows used   port 0 (RW)             port 1 (R)
+==========  ==================================  ==========  ======================  =================
+CDF0, CDF1  sky130_sram_2kbyte_1rw1r_32x512_8   512         point i, ring access    point i+1
+FS0, FS1    sky130_sram_2kbyte_1rw1r_32x512_8   512         packet read and write   sweep, ring read
+L6, L7, L8  sky130_sram_1kbyte_1rw1r_32x256_8   64/128/256  even child, writes      odd child
+L9          sky130_sram_2kbyte_1rw1r_32x512_8   512         even child, writes      odd child
+==========  ==================================  ==========  ======================  =================
 
 The macros register their inputs on the rising edge and give read data after
 the falling edge, so every read has half a cycle (6.41 ns) to reach its first
