@@ -123,7 +123,7 @@ foreach flop $flops {
   set distance [nearest $x $y]
   if {$distance > $spare_reach} {
     set point [free_point $x $y]
-    if {$point eq "" || ![add_point {*}$point]} {
+    if {$point eq "" || ![add_point {*}$point] || [nearest $x $y] > $spare_reach} {
       lappend points [list $x $y]
     }
     set distance [nearest $x $y]

@@ -156,7 +156,7 @@ set sync_modules {drs_sync drs_reset_sync}
 
 # Spare cells
 set spare_prefix spare_
-set spare_pitch 130.0
+set spare_pitch 140.0
 set spare_reach 150.0
 set spare_share 0.03
 set spare_gates {
