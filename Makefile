@@ -147,17 +147,20 @@ check-floorplan: $(OUT)/4_scan_stitch.def
 
 # The testbench and the flow are independent, so a failure of one still lets the other report.
 ci:
-	@failed=""; \
-	signoff run signoff/drs.toml --only lock,design,bench --out $(BUILD)/signoff/drs.ci -j $(SIM_THREADS) || failed="$$failed bench"; \
+	@failed=""; passed=0; \
+	if signoff run signoff/drs.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/drs.ci -j $(THREADS); \
+		then passed=$$((passed + 1)); else failed="$$failed bench"; fi; \
 	if $(MAKE) ci-flow; then \
-		$(MAKE) equiv || failed="$$failed equiv"; \
-		$(MAKE) early || failed="$$failed early"; \
-		$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+		passed=$$((passed + 1)); \
+		for step in equiv early check-floorplan; do \
+			if $(MAKE) $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+		done; \
 	else \
-		failed="$$failed ci-flow"; \
+		failed="$$failed ci-flow equiv early check-floorplan"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
-	echo "ci: passed"
+	count=$$(echo $$failed | wc -w); \
+	echo "ci: $$passed passed, $$count failed"; \
+	if [ -n "$$failed" ]; then echo "ci failed steps:$$failed"; exit 1; fi
 
 # later stages
 cts route signoff:
