@@ -66,8 +66,10 @@ Link behaviour
 ~~~~~~~~~~~~~~
 
 * ``desc_ready`` is low during a core reset, during the sweep after it, while
-  the heap's lag is not zero, and while the pipeline is held by ``tag_ready``.
-  At most one descriptor is taken every four cycles.
+  the heap's lag is not zero, and while the four-entry tag buffer has no room
+  for one more descriptor. The descriptor path itself never stalls. At most one
+  descriptor is taken every four cycles, and ``desc_ready`` may be high in only
+  one cycle of each slot.
 * ``head_ready`` is low during a core reset and its sweep and while the heap has
   no room. A head with flow 0 is taken and discarded.
 * ``rel_valid`` stays high with ``rel_flow`` steady until ``rel_ready``.
@@ -104,9 +106,11 @@ a hop above 0 is decreased by one. Frames leave in the order they arrived.
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses, and reserved bits on write,
-are ignored with status 1 for reserved bits and status 2 for unmapped
-addresses. Reserved bits read 0.
+Addresses are word addresses. A read or write of an unmapped address answers
+with status 2 and read data 0, and a refused frame keeps its data. Reserved
+bits read 0 and ignore writes. A write to a read-only register (ID, the
+read-only STATUS bits, FLOW_STATE) is ignored and answered with status 1.
+Registers are served during the sweep after a core reset.
 
 =============  ================  ======  ===========  =====================================================
 address        name              access  reset        content
@@ -130,7 +134,7 @@ address        name              access  reset        content
 0x0040 + p     PROFILE[p]        RW      0            7:0 ``rho``; 18:8 ``span``; 19 ``enable``;
                                                       20 ``reorder`` (reserved, stored only); 31:21 reserved
 0x0400 + k     CDF[k]            RW      (none)       k = {profile[2:0], point[6:0]}; 19:0 delay in ticks;
-                                                      a write above 2^18 stores 2^18; 31:20 read 0
+                                                      a value in 19:0 above 2^18 stores 2^18; 31:20 read 0
 0x0800 + f     FLOW_STATE[f]     RO      (swept)      {n[11:0], L[19:0]} of flow f
 =============  ================  ======  ===========  =====================================================
 
@@ -145,12 +149,13 @@ Requests that meet
 case                                       outcome
 =========================================  ==============================================================
 ring write to CDF against a lookup         A lookup owns both CDF ports in its cycle of the slot. The
-                                           ring access waits for a free cycle (at most four) and then
+                                           ring access waits for a free cycle (at most one) and then
                                            completes. A lookup in the same slot reads the old or the
                                            new entry; the order is free.
 ring write to PROFILE against a packet     A packet uses the profile word as it stands in its lookup
                                            cycle; the order within that cycle is free.
-ring read of FLOW_STATE against the sweep  The ring read takes port 1 and the sweep waits a cycle.
+ring read of FLOW_STATE against the sweep  They use different cycles of the slot and never meet. During
+                                           the sweep after a core reset the read waits until it ends.
 two packets of one flow, 4 cycles apart    The second sees the first's n and L (forwarded). It can
                                            never be clamped below the first's release time.
 sweep against a packet of the same flow    The packet wins. The sweep leaves that entry until its
@@ -161,6 +166,7 @@ head and release for one flow together     Cannot happen: a flow has at most one
 ring frame during a core reset             Completes at once with status 2.
 ring frame during a ring reset             Lost; the ring master must time out and resend.
 counter write against its own increment    The write wins: the counter reads 0 after it.
+seed write against an LFSR advance         The write wins: the draw after it starts from the written seed.
 STATUS write of 1 to ``overdue`` while     The set wins: the bit stays 1.
 the lag is still not zero
 =========================================  ==============================================================
@@ -183,5 +189,8 @@ Integration
   trip sees twice the delay variance it should.
 * After a core reset, rewrite the profile words (they reset to disabled) and
   the seeds. The tables in CDF0 and CDF1 keep their contents.
-* The block's supply pins are met5 straps drawn at the chip grid's pitch, width
-  and offset given in *boryeong-drs specification*, Floorplan.
+* The block's supply pins are horizontal met5 straps 3.2 um wide at a 40 um
+  pitch per net, VPWR centred 15 um and VGND 35 um above each multiple of
+  40 um from the die's south edge (*boryeong-drs specification*, Floorplan).
+  The chip grid must use the same pitch, width and offset over the block, so
+  that no strap of one net crosses a strap of the other.

@@ -68,7 +68,8 @@ Ingress
 
 The descriptor fields are given in the interface description. A descriptor with
 flow 0 is accepted, counted and dropped. For every other descriptor the age
-``d = now - arrival`` (20-bit difference, signed) is checked:
+``d = now - arrival`` (20-bit difference, signed, with ``now`` as registered in
+the cycle that takes the descriptor) is checked:
 
 * d > 2^17: the arrival is taken as now - 2^17 and the age-clamp counter counts it,
 * d < 0 (an arrival ahead of ``now``): the arrival is taken as ``now`` and counted the same way,
@@ -116,7 +117,8 @@ The result lies between T0 and T1. When the descriptor's profile is disabled
 
 ``PROFILES`` (4 to 8) sets how many profiles exist. With 4, CDF1 is left out,
 profile[2] is ignored, and the ring addresses of profiles 4 to 7 answer with an
-error.
+error. With 5 to 7, a descriptor whose profile does not exist is treated as
+disabled and is not counted in CNT_PROFILE.
 
 Jitter
 ~~~~~~
@@ -167,10 +169,12 @@ the same flow.
 The sweep keeps every L within 2^17 of ``now``. It reads rows in turn on port 1
 (both macros at one row), and when an entry's ``now - L`` exceeds 2^17, writes
 it back as ``{n, now - 2^17}`` on port 0 in a cycle that no packet uses. A
-packet of the same flow always wins: if a packet of that flow is in the
-pipeline, the sweep leaves that entry for the next pass. A pass over all 1,024
-flows takes at most 2,048 cycles (26 us), far inside the 2^17-tick (33.5 ms)
-margin. After a core reset the sweep first writes every entry as
+packet of the same flow always wins: the flow-state port schedule puts a
+packet's write after any sweep write to the same entry, so the packet's word
+is what stays. The sweep reads one row of both macros every four cycles, so a
+pass over all 1,024 flows takes exactly 2,048 cycles (26 us), far inside the
+2^17-tick (33.5 ms) margin. This holds while ``desc_now`` advances by at most
+16 ticks a cycle (the parser advances it by one tick every 20 cycles). After a core reset the sweep first writes every entry as
 ``{0, now - 2^17}`` (512 cycles, both macros in parallel).
 
 Heap
@@ -411,13 +415,61 @@ enters from the north between CDF1 and FS0.
 
 The grid has met1 rails, met4 straps and met5 straps. The met5 straps cross
 every macro, join the macros' met4 supply stripes, and are the block's supply
-pins, drawn at the chip grid's pitch, width and offset (*boryeong-drs
-interface*, Integration). Signals stay on met1 to met4.
+pins, drawn at the chip grid's pitch, width and offset. Signals stay on met1
+to met4.
 
-Spare-cell clusters (two-input gates, an inverter, a mux, a tie cell and one
-scan flop each) make up 3% of the cell area, about 1,500 cells in 200 or more
-clusters on a grid of about 130 um, which puts one within 150 um of every flop.
-Their flops are clocked by clk_core's tree and their inputs are tied.
+================================  ============================================================
+grid layer                        drawing
+================================  ============================================================
+met1                              rails on every row, 0.48 um
+met4                              vertical straps 1.6 um wide, 100 um pitch per net, VGND 50 um
+                                  and VPWR 100 um from the core's west edge
+met5 (chip grid, supply pins)     horizontal straps 3.2 um wide over the whole die width, 40 um
+                                  pitch per net, VPWR centred 15 um and VGND 35 um above each
+                                  multiple of 40 um from the die's south edge
+================================  ============================================================
+
+The 40 um pitch puts straps of both nets across every channel, so the router
+never adds a strap off the chip grid, and stage 1 of the flow fails if any
+met5 wire is off it.
+
+Sizes
+~~~~~
+
+The first synthesis gives 232,300 um2 of cells (18,760 cells). Counted at
+their scan-flop size and with 3% of spare cells, that is 277,900 um2. The
+macros take 1,994,800 um2. With taps taking 1.6% of the free rows, 45%
+utilization asks for a core of 5.16 mm2. The height comes from the stack
+(south channel 46.4 um, halo 10 um, the south row, halos and a band of
+232.8 um, the north row, halo 10 um and north channel 41.9 um), which gives
+1,194.1 um, so the core is 4,323 x 1,194 um and the die 4,343 x 1,216 um. The
+outline is 3.6:1, narrower than the plan's 4:1, because the cells take half
+the area the plan estimated. Each macro's top edge lies 0.8 um above a multiple
+of 6.9 um, which routes best on this kit.
+
+======  =======  ===========  ===================  ===================
+macro   row      orientation  lower left (um)      upper right (um)
+======  =======  ===========  ===================  ===================
+CDF0    north    R0           610.4, 736.6         1,293.5, 1,153.1
+CDF1    north    R0           1,353.8, 736.6       2,036.9, 1,153.1
+FS0     north    R0           2,097.1, 736.6       2,780.2, 1,153.1
+FS1     north    R0           2,840.5, 736.6       3,523.6, 1,153.1
+L6      south    MX           1,510.2, 86.3        1,990.0, 483.8
+L7      south    MX           2,090.2, 86.3        2,570.0, 483.8
+L8      south    MX           2,670.3, 86.3        3,150.1, 483.8
+L9      south    MX           3,250.4, 67.3        3,933.5, 483.8
+======  =======  ===========  ===================  ===================
+
+North-row gaps are 60.3 um and south-row channels 100.3 um. Each macro keeps a
+10 um halo, and soft blockages fill the north gaps and the lower half of each
+south channel so that the placer leaves them to the pin buses.
+
+Spare-cell clusters (a NAND2, a NOR2, an inverter, a mux, a tie cell and one
+scan flop each) make up 3% of the placed cell area: 178 clusters and 1,068
+cells on a grid of 140 um, with a cluster added beside any flop that the grid
+leaves more than 150 um away. The plan's 200 clusters on 130 um assumed twice
+the cell area and came to 3.7%. Their flops are clocked by clk_core's tree and
+their inputs are tied.
 
 Metal-only respin
 -----------------
