@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# Spare-cell share and reach on a placed or routed DEF
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import Unreadable, read_def, read_lef, read_settings, setting, setting_list  # noqa: E402
+
+SHARE_TARGET = 0.03
+SHARE_TOLERANCE = 0.003
+REACH_UM = 150.0
+
+# Cells that carry no logic: taps, fill, decap and antenna diodes
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)")
+FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
+
+
+def check(def_path, settings_path):
+    values = read_settings(settings_path)
+    prefix = setting(values, "spare_prefix")
+    masters = {}
+    lefs = [Path(setting(values, "cell_lef"))]
+    lefs += [Path(setting(values, "kit_dir")) / f"{master}.lef" for master in setting_list(values, "sram_masters")]
+    for lef in lefs:
+        if not lef.is_file():
+            raise Unreadable(f"LEF {lef} is missing")
+        read_lef(lef, masters)
+
+    design = read_def(def_path)
+    components = design["components"]
+    print(f"read: DEF {def_path}: {len(components)} components")
+
+    cell_area = 0.0
+    spare_area = 0.0
+    clusters = {}
+    flops = []
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise Unreadable(f"no LEF for {component['master']}")
+        if master["class"].startswith("BLOCK") or PHYSICAL.match(component["master"]):
+            continue
+        if component["x"] is None:
+            raise Unreadable(f"{name} is not placed")
+        area = master["width"] * master["height"]
+        centre = (component["x"] + master["width"] / 2, component["y"] + master["height"] / 2)
+        cell_area += area
+        match = re.match(rf"{re.escape(prefix)}(\d+)_", name)
+        if match:
+            spare_area += area
+            clusters.setdefault(match.group(1), []).append(centre)
+        elif FLOP.match(component["master"]):
+            flops.append((name, centre))
+
+    if not clusters:
+        raise Unreadable(f"no spare cells named {prefix}* in the DEF")
+    if not flops:
+        raise Unreadable("no flops in the DEF")
+
+    points = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+              for cells in clusters.values()]
+    worst_name, worst = "", 0.0
+    for name, (x, y) in flops:
+        distance = min(math.hypot(x - px, y - py) for px, py in points)
+        if distance > worst:
+            worst_name, worst = name, distance
+
+    share = spare_area / cell_area
+    failed = False
+    share_ok = abs(share - SHARE_TARGET) <= SHARE_TOLERANCE
+    print(f"{'PASS' if share_ok else 'FAIL'} share: {len(clusters)} clusters, {spare_area:.0f} of "
+          f"{cell_area:.0f} um2 of cells, {100 * share:.2f}% (target 3.0 +/- 0.3)")
+    failed |= not share_ok
+    reach_ok = worst <= REACH_UM
+    print(f"{'PASS' if reach_ok else 'FAIL'} reach: {len(flops)} flops, farthest {worst:.1f} um "
+          f"from a cluster ({worst_name}), limit {REACH_UM:.0f} um")
+    failed |= not reach_ok
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_path", type=Path)
+    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+    args = parser.parse_args()
+    try:
+        failed = check(args.def_path, args.settings)
+    except (Unreadable, OSError, KeyError) as error:
+        print(f"FAIL unreadable: {error}")
+        return 1
+    print("spares: FAIL" if failed else "spares: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
