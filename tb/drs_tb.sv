@@ -706,6 +706,7 @@ module drs_tb;
     int after;
     int tries = 0;
     realtime base;
+    realtime fell;
     realtime released;
     int profile_expected = 32'h71234;
 
@@ -721,6 +722,7 @@ module drs_tb;
     endcase
     base = $realtime;
     #(offset * period_ns + 0.003);
+    fell = $realtime;
     reset_pulse(which);
     released = $realtime;
 
@@ -737,6 +739,11 @@ module drs_tb;
       if (status == FRAME_SERVED && kind == 1 && response[31:0] != cdf_value)
         fail($sformatf("CDF[1000] read as %h, holds %h", response[31:0], cdf_value));
       if (status == FRAME_SERVED && kind == 2) cdf_value = written;
+      // The node takes the answer one ring edge before ring_out_valid shows it. A core
+      // reset that falls before that edge must turn the claimed frame into an error.
+      if (which == 1 && status != FRAME_ERROR && fell < u_ring.result_shown[id] - RING_PERIOD)
+        fail($sformatf("frame came back with status %0d although the core reset fell %0.1f ns before it was sent on",
+                       status, u_ring.result_shown[id] - fell));
     end
 
     while (1) begin
@@ -813,8 +820,91 @@ module drs_tb;
 
     u_parser.stream = 0;
     settle();
+    core_reset_frames();
     drain(20000);
     check_counters();
+  endtask
+
+  // Frames met by a core reset: claimed while it is held, and waiting in the core
+  // for the reset pass when a second one falls.
+  task automatic core_reset_frames();
+    logic [55:0] response;
+    bit lost;
+    int ids[2];
+    int id;
+    int tries = 0;
+    realtime fell;
+    realtime released;
+
+    // long core reset with the ring running, started between clock edges
+    #(period_ns / 4.0);
+    rst_core_n = 0;
+    #(10 * RING_PERIOD);
+    ids[0] = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_ID, 0));
+    ids[1] = u_ring.post(frame(0, OP_WRITE, FRAME_REQUEST, REG_PROFILE + 3, 32'h71234));
+    foreach (ids[i]) begin
+      u_ring.wait_result(ids[i], 20, response, lost);
+      if (lost || response[49:48] != FRAME_ERROR)
+        fail($sformatf("frame claimed in a held core reset came back as %h", response));
+      else if (u_ring.result_shown[ids[i]] - u_ring.result_time[ids[i]] > 3 * RING_PERIOD)
+        fail($sformatf("frame claimed in a held core reset took %0.1f ns to come back",
+                       u_ring.result_shown[ids[i]] - u_ring.result_time[ids[i]]));
+    end
+    #(10 * RING_PERIOD);
+    rst_core_n = 1;
+    wait_init();
+    check_register(REG_PROFILE + 3, 0, "(after a write refused in the core reset)");
+
+    // A flow-state read waits out the reset pass in the core half of the bridge.
+    #(period_ns / 4.0);
+    reset_pulse(1);
+    #(10 * RING_PERIOD);
+    id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_FLOW_STATE + 5, 0));
+    #(20 * RING_PERIOD);
+    if (u_ring.result_done[id] || sweep_ended) fail("flow-state read no longer pending in the reset pass");
+    fell = $realtime;
+    reset_pulse(1);
+    released = $realtime;
+    u_ring.wait_result(id, 20, response, lost);
+    if (lost || response[49:48] != FRAME_ERROR)
+      fail($sformatf("flow-state read pending at a core reset came back as %h", response));
+    else if (u_ring.result_shown[id] - fell > 3 * RING_PERIOD)
+      fail($sformatf("flow-state read pending at a core reset took %0.1f ns to come back", u_ring.result_shown[id] - fell));
+
+    // The reset dropped that read, so the next access is served at once.
+    do begin
+      id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_ID, 0));
+      u_ring.wait_result(id, 400, response, lost);
+      tries++;
+    end while (!lost && response[49:48] == FRAME_ERROR && tries < 20);
+    if (lost || response[49:48] != FRAME_SERVED || response[31:0] != BLOCK_ID)
+      fail($sformatf("ID read after the second core reset came back as %h", response));
+    else if (u_ring.result_shown[id] - released > 20 * RING_PERIOD)
+      fail($sformatf("ID read after the second core reset served %0.1f ns after the release", u_ring.result_shown[id] - released));
+    wait_init();
+
+    // the same wait cut short by a ring reset
+    #(period_ns / 4.0);
+    reset_pulse(1);
+    #(10 * RING_PERIOD);
+    id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_FLOW_STATE + 6, 0));
+    #(20 * RING_PERIOD);
+    if (u_ring.result_done[id] || sweep_ended) fail("flow-state read no longer pending in the reset pass");
+    reset_pulse(2);
+    released = $realtime;
+    u_ring.wait_result(id, 20, response, lost);
+    if (!lost) fail($sformatf("frame in the node at a ring reset came back as %h", response));
+    tries = 0;
+    do begin
+      id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_ID, 0));
+      u_ring.wait_result(id, 400, response, lost);
+      tries++;
+    end while (!lost && response[49:48] == FRAME_ERROR && tries < 20);
+    if (lost || response[49:48] != FRAME_SERVED || response[31:0] != BLOCK_ID)
+      fail($sformatf("ID read after the ring reset came back as %h", response));
+    else if (u_ring.result_shown[id] - released > 20 * RING_PERIOD)
+      fail($sformatf("ID read after the ring reset served %0.1f ns after the release", u_ring.result_shown[id] - released));
+    wait_init();
   endtask
 
   // design review R3: core reset in mid-traffic with desc_now running on
@@ -874,6 +964,152 @@ module drs_tb;
       waited++;
     end
     if (waited >= 200) fail($sformatf("head for flow %0d not taken", flow));
+  endtask
+
+  // now moved forward by any distance, in hops shorter than half the wrap
+  task automatic advance_now(logic [19:0] target, int step);
+    while (signed20(target - desc_now) < 0) move_now(desc_now + 20'(1 << 18), step);
+    move_now(target, step);
+  endtask
+
+  task automatic ready_cycles(output int high);
+    high = 0;
+    repeat (8) begin
+      @(posedge clk_core);
+      if (desc_ready) high++;
+    end
+  endtask
+
+  // design review R2 at its edge: a root held exactly 2^17 ticks overdue gives no
+  // lag, and one tick more holds desc_ready low and sets overdue
+  task automatic overdue_edge(logic [19:0] edge_time, int flow);
+    logic [19:0] root_time = edge_time - 20'(WINDOW);
+    int high;
+    int waited = 0;
+
+    advance_now(root_time - 20'd64, 1 << 14);
+    ring_write(REG_STATUS, STATUS_OVERDUE);
+    check_register(REG_STATUS, 0, "before the overdue edge");
+    u_buffer.rel_hold = 1;
+    inject_wait(flow, root_time - 20'd1);
+    inject_wait(flow + 1, root_time);
+
+    // The last ticks come one per cycle, so sched passes every value just below the edge.
+    move_now(edge_time - 20'd64, 4096);
+    move_now(edge_time, 1);
+    wait_cycles(8);
+    ready_cycles(high);
+    if (high == 0) fail($sformatf("desc_ready low with now at root %0h + 2^17", root_time));
+    check_register(REG_STATUS, STATUS_ROOT_DUE, $sformatf("(now at root %0h + 2^17)", root_time));
+
+    move_now(edge_time + 20'd1, 1);
+    wait_cycles(8);
+    ready_cycles(high);
+    if (high != 0) fail($sformatf("desc_ready high with now one tick past root %0h + 2^17", root_time));
+    check_register(REG_STATUS, STATUS_OVERDUE | STATUS_ROOT_DUE, $sformatf("(now one tick past root %0h + 2^17)", root_time));
+
+    u_buffer.rel_hold = 0;
+    while (!u_buffer.idle() && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!u_buffer.idle()) fail($sformatf("flows %0d and %0d not released after the overdue edge", flow, flow + 1));
+    wait_cycles(4);
+    ready_cycles(high);
+    if (high == 0) fail("desc_ready still low with the heap empty");
+    ring_write(REG_STATUS, STATUS_OVERDUE);
+    check_register(REG_STATUS, 0, "after the overdue edge");
+  endtask
+
+  // A stall of more than 2^24 ticks saturates the lag, and desc_ready waits for an empty heap.
+  task automatic saturated_lag();
+    int high;
+    int waited = 0;
+
+    u_buffer.rel_hold = 1;
+    inject_wait(710, desc_now + 20'd20);
+    inject_wait(711, desc_now + 20'd30);
+    repeat (66) move_now(desc_now + 20'(1 << 18), 1 << 17);
+    wait_cycles(8);
+    ready_cycles(high);
+    if (high != 0) fail("desc_ready high with the lag saturated");
+    check_register(REG_STATUS, STATUS_OVERDUE | STATUS_ROOT_DUE, "(lag saturated)");
+    u_buffer.rel_hold = 0;
+    while (!u_buffer.idle() && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!u_buffer.idle()) fail("flows 710 and 711 not released after the saturated lag");
+    wait_cycles(4);
+    ready_cycles(high);
+    if (high == 0) fail("desc_ready still low with the heap empty after a saturated lag");
+    ring_write(REG_STATUS, STATUS_OVERDUE);
+    check_register(REG_STATUS, 0, "after the saturated lag");
+  endtask
+
+  // A head returned far older than sched while now runs reaches the root after
+  // sched has moved on, so for a cycle or two the root is more than 2^17 behind.
+  task automatic stale_head_running();
+    inject_wait(720, desc_now + 20'd5000);
+    now_target = desc_now + 20'd2000;
+    now_step = 16;
+    u_buffer.now_step_limit = 16;
+    now_mode = NOW_RAMP;
+    wait_cycles(10);
+    inject_wait(721, desc_now - 20'd300000);
+    wait_cycles(20);
+    now_mode = NOW_HOLD;
+    drain(2000);
+    ring_write(REG_STATUS, STATUS_OVERDUE);
+    check_register(REG_STATUS, 0, "after a stale head with now running");
+  endtask
+
+  // Heads fill an empty heap depth first, even child first, up to level-6 node 50.
+  // The last one stops on that empty node, so the level-6 stage is left with a full
+  // vacancy count. Times make the first pop run down to level-6 node 49, whose
+  // subtree is full, so that pop must not stop there.
+  task automatic pop_after_level6_insert();
+    localparam int TARGET = 49;
+    int levels[$];
+    int indices[$];
+    int stack_level[$];
+    int stack_index[$];
+    int waited = 0;
+    logic [19:0] base = desc_now + 20'd200;
+
+    stack_level.push_back(0);
+    stack_index.push_back(0);
+    while (stack_level.size() != 0) begin
+      int level = stack_level.pop_back();
+      int index = stack_index.pop_back();
+      levels.push_back(level);
+      indices.push_back(index);
+      if (level == 6 && index == TARGET + 1) break;
+      if (level < 9) begin
+        stack_level.push_back(level + 1);
+        stack_index.push_back(2 * index + 1);
+        stack_level.push_back(level + 1);
+        stack_index.push_back(2 * index);
+      end
+    end
+
+    // nodes off the path to the target are 1024 ticks later than their level's
+    foreach (levels[i]) begin
+      int depth = levels[i] > 6 ? 6 : levels[i];
+      bit aside = (indices[i] >> (levels[i] - depth)) != (TARGET >> (6 - depth));
+      u_buffer.inject(i + 1, base + 20'(64 * levels[i] + (aside ? 1024 : 0)));
+    end
+    while ((u_buffer.send_flow.size() != 0 || head_valid) && waited < 10000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(20);
+    if (u_buffer.held_list.size() != levels.size())
+      fail($sformatf("%0d heads held after the depth-first fill, expected %0d", u_buffer.held_list.size(), levels.size()));
+
+    move_now(base, 16);
+    drain(10000);
+    check_counters();
   endtask
 
   task automatic test_heap();
@@ -936,6 +1172,16 @@ module drs_tb;
     end
     now_mode = NOW_HOLD;
     drain(10000);
+    check_counters();
+
+    pop_after_level6_insert();
+
+    // edges whose last step lands on all-zero, all-one and mixed scheduler times
+    overdue_edge(20'h00001, 700);
+    overdue_edge(20'hFFFFF, 702);
+    overdue_edge(20'hA5A5A, 704);
+    stale_head_running();
+    saturated_lag();
     check_counters();
   endtask
 

@@ -35,6 +35,7 @@ module drs_tb_ring
   longint result_taken[int];
   longint result_cycle[int];
   realtime result_time[int];
+  realtime result_shown[int];
   realtime first_taken = 0;
   bit awaiting_first = 0;
   int next_id = 0;
@@ -63,6 +64,7 @@ module drs_tb_ring
     result_done[id] = 0;
     result_lost[id] = 0;
     result_taken[id] = -1;
+    result_shown[id] = 0;
     return id;
   endfunction
 
@@ -131,6 +133,10 @@ module drs_tb_ring
     end else begin
       if (out_valid_last && !out_taken_last && (!ring_out_valid || ring_out_data !== out_data_last))
         fail("ring_out_valid or ring_out_data moved before ring_out_ready");
+
+      // first edge at which a frame is seen on ring_out
+      if (ring_out_valid && (!out_valid_last || out_taken_last) && flight.size() != 0)
+        result_shown[flight[0].id] = $realtime;
 
       if (ring_out_valid && ring_out_ready) begin
         frames_out++;
