@@ -178,6 +178,41 @@ set setup_margin 0.0
 set worst_paths 20
 set congestion_adjustment 0.3
 
+# Clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set pad_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_taps 8
+set leaf_skew 0.1
+set leaf_cap_derate 0.09
+set pad_rounds 4
+set held_ports {scan_en test_mode}
+set port_buffer_reach 40.0
+
+# Limits on the tree: clock pin slew at the typical corner, and the port registers' offset
+# from the mean arrival (3% of the period, the tighter of the specification's two)
+set clock_slew_limit 0.150
+set port_register_window 0.385
+
+# Repair with the clock tree
+set repair_case_ports test_mode
+set tree_setup_margin 0.1
+set tree_hold_margin 0.1
+
+# Global route
+# The band's level buses make horizontal tracks the scarce ones, and every met4 strap's via
+# stacks take a met3 track at each rail it crosses. So met3 and met4 keep their full capacity,
+# and the reserve for pin access sits on met1 and met2.
+set layer_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.0}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 50
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+set route_slew_margin 40
+
+# Detailed route and finish
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
 # Wire RC per corner
 # Values per micron come from the kit's extraction rules: a wire of minimum width over
 # the substrate with a neighbour one free track away on each side. Rule layer 1 is li1.
@@ -247,6 +282,18 @@ proc open_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
+# After the tree, the constraints are read with the clocks propagated and wires estimated, so
+# that the port budgets take a register at the mean clock arrival as their reference.
+proc open_clocked_stage {stage} {
+  read_db $::out_dir/$stage.odb
+  set_corner_rc
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
   write_db $::out_dir/$stage.odb
   write_def $::out_dir/$stage.def
@@ -297,7 +344,7 @@ proc write_summary {stage args} {
   set units [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -312,4 +359,140 @@ proc write_summary {stage args} {
   set channel [open $::report_dir/$stage.summary w]
   puts $channel $line
   close $channel
+}
+
+# Clock sinks below a net, through buffers, inverters and clock gates: {pin kind} pairs,
+# kind being flop, macro or gate, with the pin named as the timer names it.
+proc clock_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      lappend found $pin macro
+      continue
+    }
+    set output [expr {[string match *dlclkp* [$master getName]] ? [$inst findITerm GCLK] : "NULL"}]
+    if {$output ne "NULL"} {
+      lappend found $pin gate
+    } elseif {[regexp {__(clk)?(buf|inv|dlybuf)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          break
+        }
+      }
+    } elseif {[$master isSequential]} {
+      lappend found $pin flop
+      continue
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[clock_sinks [$output getNet]]
+    }
+  }
+  return $found
+}
+
+# Clock arrival at a pin for the rising edge, midway between early and late
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 5 [get_pins $pin]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Arrivals at the flops of a clock, by corner: {corner {pin arrival}}
+proc flop_arrivals {clock_port} {
+  set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  set found {}
+  foreach corner [dict keys $::corner_rules] {
+    foreach {pin kind} [clock_sinks $net] {
+      if {$kind eq "flop"} {
+        set time [clock_arrival $pin $corner $clock_port]
+        if {$time ne ""} {
+          dict set found $corner $pin $time
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock figures: latency and spread of the flops, SRAM clock pins and port registers
+# against the flops' mean, and the largest slew at a clock pin, by corner
+proc report_clock_figures {file} {
+  set channel [open $file w]
+  set figures {}
+  set port_registers {}
+  set skipped $::held_ports
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  foreach port [get_ports -quiet *] {
+    if {[get_full_name $port] in $skipped} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  foreach clock {clk_core clk_ring} {
+    set arrivals [flop_arrivals $clock]
+    set sinks [clock_sinks [[[ord::get_db_block] findBTerm $clock] getNet]]
+    dict for {corner pins} $arrivals {
+      set times [dict values $pins]
+      set average [mean $times]
+      set port_offset 0.0
+      dict for {pin time} $pins {
+        if {[dict exists $port_registers [file dirname $pin]]} {
+          set port_offset [expr {max($port_offset, abs($time - $average))}]
+        }
+      }
+      set macro_offsets {}
+      set slew 0.0
+      foreach {pin kind} $sinks {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 5 [get_pins $pin]]
+        foreach value [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+          if {[string is double $value]} {
+            set slew [expr {max($slew, $value)}]
+          }
+        }
+        if {$kind eq "macro"} {
+          set time [clock_arrival $pin $corner $clock]
+          if {$time ne ""} {
+            lappend macro_offsets [expr {$time - $average}]
+          }
+        }
+      }
+      set line [format "%-8s %-13s flops %5d  mean %6.3f  min %6.3f  max %6.3f  spread %5.3f  port registers within %5.3f  slew %5.3f" \
+        $clock $corner [llength $times] $average [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $port_offset $slew]
+      if {[llength $macro_offsets] > 0} {
+        append line [format "  SRAM clock pins %+6.3f to %+6.3f" [tcl::mathfunc::min {*}$macro_offsets] [tcl::mathfunc::max {*}$macro_offsets]]
+      }
+      puts $channel $line
+      puts $line
+      dict set figures $clock $corner [dict create mean $average spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+        port $port_offset slew $slew]
+    }
+  }
+  close $channel
+  return $figures
 }

@@ -1,0 +1,61 @@
+# Detailed route, filler cells and the final views
+source flow/settings.tcl
+open_clocked_stage 8_global_route
+
+set block [ord::get_db_block]
+
+# Detailed route
+file delete $report_dir/9_drc.rpt
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/9_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -verbose 1
+set markers 0
+if {[file exists $report_dir/9_drc.rpt]} {
+  set channel [open $report_dir/9_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "route: $markers markers after detailed routing"
+
+# Fillers and supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage 9_detail_route
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $filler_cells $out_dir/final.v
+
+# Timing and clocks on routed estimates
+# The views are written first, since the sign-off extracts its own parasitics from them.
+estimate_parasitics -global_routing
+set setup_wns [sta::worst_slack -max -corner $slow_corner]
+set setup_tns [sta::total_negative_slack -max -corner $slow_corner]
+set hold_slow [sta::worst_slack -min -corner $slow_corner]
+set hold_fast [sta::worst_slack -min -corner $fast_corner]
+report_checks -path_delay max -scenes $slow_corner -group_path_count $worst_paths -endpoint_path_count 1 \
+  -sort_by_slack -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3 > $report_dir/9_setup_paths.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3 > $report_dir/9_hold_ff.rpt
+set figures [dict get [report_clock_figures $report_dir/9_clocks.rpt] clk_core]
+
+set wire 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    incr wire [[$net getWire] getLength]
+  }
+}
+set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
+
+puts [format "route: setup WNS %.3f ns, TNS %.3f ns at %s" $setup_wns $setup_tns $slow_corner]
+puts [format "route: hold %.3f ns at %s, %.3f ns at %s" $hold_slow $slow_corner $hold_fast $fast_corner]
+write_summary 9_detail_route \
+  wns_ns [format %.3f $setup_wns] tns_ns [format %.3f $setup_tns] \
+  hold_ss_ns [format %.3f $hold_slow] hold_ff_ns [format %.3f $hold_fast] \
+  drc_markers $markers wire_um [format %.0f $wire_um] \
+  latency_ss_ns [format %.3f [dict get $figures $slow_corner mean]] \
+  spread_ss_ns [format %.3f [dict get $figures $slow_corner spread]]
+if {$markers > 0} {
+  error "detailed routing left $markers markers, listed in $report_dir/9_drc.rpt"
+}
