@@ -8,7 +8,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all kit synth floorplan place ci-flow equiv equiv-synth equiv-flow early check-floorplan \
-	picture ci clean cts route signoff FORCE
+	picture ci clean cts route gds signoff check-spares scan-shift reset-x own-checks FORCE
 
 BUILD ?= build
 OUT := $(BUILD)/drs
@@ -112,8 +112,39 @@ $(eval $(call stage,4_scan_stitch,$(OUT)/3_global_place.odb))
 $(eval $(call stage,5_spares,$(OUT)/4_scan_stitch.odb))
 $(eval $(call stage,6_detail_place,$(OUT)/5_spares.odb))
 
+$(eval $(call stage,7_cts,$(OUT)/6_detail_place.odb))
+$(eval $(call stage,8_global_route,$(OUT)/7_cts.odb))
+$(eval $(call stage,9_detail_route,$(OUT)/8_global_route.odb))
+
+# The last stage also writes the final database, DEF and netlist.
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: $(OUT)/9_detail_route.odb
+	@test -s $@ || { echo "$@: not written by 9_detail_route"; exit 1; }
+
 floorplan: $(OUT)/1_floorplan.odb
 place: $(OUT)/6_detail_place.odb
+cts: $(OUT)/7_cts.odb
+route: $(OUT)/final.def $(OUT)/final.odb $(OUT)/final.v
+
+# GDS
+# Cells and SRAMs are streamed from the kit's own layouts into the routed DEF.
+PYTHON_EXE ?= python3
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+MERGE = $(PYTHON_EXE) scripts/merge_gds.py --def $(OUT)/final.def --top $(TOP) --map $(LAYER_MAP) \
+	$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(KIT_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)) --out $(OUT)/final.gds
+
+$(OUT)/gds.stamp: $(OUT)/final.def FORCE
+	$(call stamp,$(OUT)/final.def scripts/merge_gds.py $(TECH_LEF) $(CELL_LEF) $(KIT_LEFS) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP),$(MERGE))
+
+$(OUT)/final.gds: $(OUT)/gds.stamp
+	@mkdir -p $(LOGS)
+	$(MERGE) 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+
+gds: $(OUT)/final.gds
 
 # CI stops after the chains are stitched on the first global placement.
 ci-flow: $(OUT)/4_scan_stitch.def $(OUT)/4_scan_stitch.v
@@ -162,10 +193,26 @@ ci:
 	echo "ci: $$passed passed, $$count failed"; \
 	if [ -n "$$failed" ]; then echo "ci failed steps:$$failed"; exit 1; fi
 
-# later stages
-cts route signoff:
-	@echo "$@: the flow has no $@ stage yet"
-	@exit 1
+# own checks of what the sign-off does not measure
+check-spares: $(OUT)/final.def
+	python3 scripts/check_spares.py $<
+
+scan-shift: $(OUT)/4_scan_stitch.v
+	tools/scan_shift.sh
+	tools/scan_shift.sh --cut 3
+
+reset-x:
+	tools/reset_x.sh
+	tools/reset_x.sh --bad
+
+own-checks: check-spares scan-shift reset-x
+
+# whole sign-off, then the own checks
+signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds
+	@status=0; \
+	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT) $(KIT) $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs.early

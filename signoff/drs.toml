@@ -38,12 +38,6 @@ modes = ["func"]
 reason = "outside pins, asserted at any time and released through a two-stage reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test_mode passes each reset pin around its synchronizer, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_bridge.request", "u_ring.u_bridge.acknowledge"]
 reason = "the register bridge's four-phase handshake, each level through a drs_sync on the far side"
