@@ -210,7 +210,7 @@ own-checks: check-spares scan-shift reset-x
 # whole sign-off, then the own checks
 signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds
 	@status=0; \
-	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) || status=1; \
+	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
