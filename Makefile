@@ -179,7 +179,7 @@ check-floorplan: $(OUT)/4_scan_stitch.def
 # The testbench and the flow are independent, so a failure of one still lets the other report.
 ci:
 	@failed=""; passed=0; \
-	if signoff run signoff/drs.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/drs.ci -j $(THREADS); \
+	if signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/drs.ci -j $(THREADS); \
 		then passed=$$((passed + 1)); else failed="$$failed bench"; fi; \
 	if $(MAKE) ci-flow; then \
 		passed=$$((passed + 1)); \
