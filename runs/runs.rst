@@ -8,9 +8,11 @@ without taps. Before a clock tree the clocks are ideal and the wires are
 estimated from placement. Every slack that starts or ends at an SRAM pin rests
 on the macros' typical-only view with the 10% derate, so it is an estimate.
 
-=====  ========================  =======  ========  ========  ========  =========  =====  ===========  ==========
-run    commit                    stage    WNS (ns)  TNS (ns)  hold      overflow   DRC    area (um2)   record
-=====  ========================  =======  ========  ========  ========  =========  =====  ===========  ==========
-r01    d6e29a4 (RTL), flow of    placed   +0.919    0.000     +0.047    116        not    321,640      r01_placed
-       6c9b59a                                                          (trial)    run
-=====  ========================  =======  ========  ========  ========  =========  =====  ===========  ==========
+=====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
+run    commit                    stage     WNS (ns)  TNS (ns)  hold      overflow   DRC    area (um2)   record
+=====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
+r01    d6e29a4 (RTL), flow of    placed    +0.919    0.000     +0.047    116        not    321,640      r01_placed
+       6c9b59a                                                           (trial)    run
+r02    9a1a787                   signoff   +0.523    0.000     +0.045    0          1      359,880      r02_first_signoff
+r03    cf0e5c1                   signoff   +0.391    0.000     +0.072    0          1      365,312      r03_signoff
+=====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
