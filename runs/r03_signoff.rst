@@ -75,3 +75,21 @@ Open after this run
   floorplan fixes.
 * Hand-off views (LEF, Liberty per corner, SPEF, SDC per mode) are not built
   yet. Every SRAM-bound slack is an estimate on the typical-only view.
+* The SRAM stages are timed on the macros' typical view, which gives about
+  0.5 ns from the falling edge. Timed alone with a 3 ns read, the heap's
+  half-cycle paths still met (+0.51 ns) only once synthesis was told the data
+  arrives late; the kit's hot view of the older macro (5.9 to 7.8 ns) would
+  not fit the half cycle at all (design review R14).
+
+Mutant survivors
+----------------
+
+Of the draw of 30 mutants the bench catches 29, and of the 20 in control
+logic 19. Two survivors are left, and neither can change a port:
+
+* L8 port-0 chip select stuck on adds only idle reads of L8, because its write
+  enable is never high without the select. The read data goes to the level-7
+  stage only in the cycle after a read it asked for, so it is never used.
+* Inverting the row test of the SRAM reset sweep clears L6 to L8 during rows
+  256 to 511 instead of 0 to 255, at the same addresses and with the same data.
+  The sweep ends in the same cycle, and no operation can start during it.
