@@ -123,7 +123,7 @@ puts "check: constraints, macros and supplies pass"
 # Each tie load gets its own tie cell, beside it.
 repair_tie_fanout -separation 2 $tie_cell/LO
 repair_tie_fanout -separation 2 $tie_cell/HI
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+pad_npc_cells
 global_placement -timing_driven -density $place_density
 
 # Placement repairs leave their buffers and the tie cells at the pins they serve, some of

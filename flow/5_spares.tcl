@@ -138,13 +138,20 @@ proc area_of {master_name} {
 }
 set clusters [llength $points]
 set fixed_area [expr {[area_of $spare_inverter] + [area_of $spare_mux] + [area_of $spare_tie] + [area_of $spare_flop]}]
-set gate_area 0.0
-foreach gate $spare_gates {
-  set gate_area [expr {$gate_area + [area_of $gate]}]
+# The gates are taken in the listed order, and the count whose cluster area comes nearest the
+# budget wins, two at least.
+set budget [expr {$spare_share * $spare_area_growth * $cell_area / $clusters}]
+set gate_count 2
+set best_error 1e9
+set area $fixed_area
+for {set count 1} {$area < 2 * $budget} {incr count} {
+  set area [expr {$area + [area_of [lindex $spare_gates [expr {($count - 1) % [llength $spare_gates]}]]]}]
+  if {$count >= 2 && abs($area - $budget) < $best_error} {
+    set gate_count $count
+    set best_error [expr {abs($area - $budget)}]
+  }
 }
-set gate_area [expr {$gate_area / [llength $spare_gates]}]
-set budget [expr {$spare_share * $cell_area / $clusters}]
-set gate_count [expr {max(2, int(ceil(($budget - $fixed_area) / $gate_area)))}]
+puts [format "spares: %.1f um2 a cluster budgeted, %d gates" $budget $gate_count]
 
 set contents {}
 for {set index 0} {$index < $gate_count} {incr index} {

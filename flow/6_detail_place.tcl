@@ -4,7 +4,7 @@ open_stage 5_spares
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+pad_npc_cells
 estimate_parasitics -placement
 
 # SRAM address and mask pins

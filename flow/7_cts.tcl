@@ -5,7 +5,7 @@ open_stage 6_detail_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+pad_npc_cells
 estimate_parasitics -placement
 
 # Band between the macro rows

@@ -3,7 +3,7 @@ source flow/settings.tcl
 open_clocked_stage 7_cts
 
 set block [ord::get_db_block]
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+pad_npc_cells
 
 proc congested_gcells {file} {
   if {![file exists $file]} {

@@ -5,17 +5,36 @@ open_clocked_stage 8_global_route
 set block [ord::get_db_block]
 
 # Detailed route
-file delete $report_dir/9_drc.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/9_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -verbose 1
-set markers 0
-if {[file exists $report_dir/9_drc.rpt]} {
-  set channel [open $report_dir/9_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
+proc route_in_detail {} {
+  file delete $::report_dir/9_drc.rpt
+  detailed_route -output_drc $::report_dir/9_drc.rpt -bottom_routing_layer $::bottom_layer \
+    -top_routing_layer $::top_layer -verbose 1
+  set markers 0
+  if {[file exists $::report_dir/9_drc.rpt]} {
+    set channel [open $::report_dir/9_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  puts "route: $markers markers after detailed routing"
+  return $markers
 }
-puts "route: $markers markers after detailed routing"
+set markers [route_in_detail]
+
+# Antennas on the routed wires
+# The repair after global routing judges estimated wires, and the detailed routes of a few
+# long met4 nets came out longer (two nets 2 to 3% over the ratio in run r03). Nets still over
+# get diodes at their gates and are routed again, for a few rounds at most.
+set antenna_nets [check_antennas -report_file $report_dir/9_antenna.rpt]
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < $antenna_rounds} {
+  incr antenna_round
+  puts "route: antenna round $antenna_round for $antenna_nets nets"
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  set markers [route_in_detail]
+  set antenna_nets [check_antennas -report_file $report_dir/9_antenna.rpt]
+}
+puts "route: $antenna_nets nets break the antenna rule after $antenna_round rounds of repair"
 
 # Fillers and supplies
 filler_placement $filler_cells
@@ -53,9 +72,12 @@ puts [format "route: hold %.3f ns at %s, %.3f ns at %s" $hold_slow $slow_corner 
 write_summary 9_detail_route \
   wns_ns [format %.3f $setup_wns] tns_ns [format %.3f $setup_tns] \
   hold_ss_ns [format %.3f $hold_slow] hold_ff_ns [format %.3f $hold_fast] \
-  drc_markers $markers wire_um [format %.0f $wire_um] \
+  drc_markers $markers antenna_nets $antenna_nets wire_um [format %.0f $wire_um] \
   latency_ss_ns [format %.3f [dict get $figures $slow_corner mean]] \
   spread_ss_ns [format %.3f [dict get $figures $slow_corner spread]]
 if {$markers > 0} {
   error "detailed routing left $markers markers, listed in $report_dir/9_drc.rpt"
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rule after routing, listed in $report_dir/9_antenna.rpt"
 }

@@ -41,8 +41,16 @@ set typical_corner tt_025C_1v80
 set fast_corner ff_n40C_1v95
 set corner_rules [dict create $slow_corner max $typical_corner nom $fast_corner min]
 
+# A session that writes a corner's views loads that corner alone (DRS_CORNER).
+if {[info exists ::env(DRS_CORNER)]} {
+  if {![dict exists $corner_rules $::env(DRS_CORNER)]} {
+    error "DRS_CORNER $::env(DRS_CORNER) is none of [dict keys $corner_rules]"
+  }
+  set corner_rules [dict filter $corner_rules key $::env(DRS_CORNER)]
+}
+
 # The SRAMs have a typical view only, so that view is read at every corner.
-define_corners $slow_corner $typical_corner $fast_corner
+define_corners {*}[dict keys $corner_rules]
 foreach corner [dict keys $corner_rules] {
   read_liberty -corner $corner $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
   foreach lib $sram_libs {
@@ -136,6 +144,14 @@ set place_density 0.45
 set tie_cell sky130_fd_sc_hd__conb_1
 set tie_padding 1
 
+# Cells whose NPC shapes leave a notch under 0.27 um (npc.2) against some neighbours when they
+# abut: the tie cell, and o21ai_0 beside and2_0, whose pair left one marker in the band in
+# runs r02 and r03. Each gets one free site on both sides in every legalization.
+set npc_padded_masters [list $tie_cell sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0]
+proc pad_npc_cells {} {
+  set_placement_padding -masters $::npc_padded_masters -left $::tie_padding -right $::tie_padding
+}
+
 # Scan
 set scan_chains 8
 set scan_domains {clk_core 7 clk_ring 1}
@@ -159,6 +175,10 @@ set spare_prefix spare_
 set spare_pitch 140.0
 set spare_reach 150.0
 set spare_share 0.03
+# The share counts against the final cell area, but the clusters are sized on the cell area
+# after scan stitching. The final area was 1.17 times that in run r03 (365,312 against
+# 311,715 um2 in the chains' stage), where a share sized without it ended as 2.56%.
+set spare_area_growth 1.17
 set spare_gates {
   sky130_fd_sc_hd__nand2_1
   sky130_fd_sc_hd__nor2_1
@@ -206,6 +226,7 @@ set tree_hold_margin 0.1
 set layer_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
+set antenna_rounds 3
 set route_setup_margin 0.05
 set route_hold_margin 0.05
 set route_slew_margin 40
