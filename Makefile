@@ -8,7 +8,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all kit synth floorplan place ci-flow equiv equiv-synth equiv-flow early check-floorplan \
-	picture ci clean cts route gds signoff check-spares scan-shift reset-x own-checks FORCE
+	picture ci clean cts route gds views signoff check-spares check-clocks scan-shift reset-x own-checks FORCE
 
 BUILD ?= build
 OUT := $(BUILD)/drs
@@ -93,7 +93,7 @@ $(OUT)/synth.v: $(OUT)/synth.stamp
 
 # physical stages
 # Each stage reads the database of the one before and writes its own .odb and .def.
-FLOW_SHARED = $(filter-out $(wildcard flow/[0-9]_*.tcl) flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(wildcard flow/[0-9]_*.tcl) flow/picture.tcl flow/views.tcl,$(wildcard flow/*.tcl))
 
 define stage
 $(OUT)/$(1).stamp: $(2) FORCE
@@ -145,6 +145,42 @@ $(OUT)/final.gds: $(OUT)/gds.stamp
 	@test -s $@
 
 gds: $(OUT)/final.gds
+
+# hand-off views
+# GDS, LEF abstract, netlist, and per corner the SPEF and the Liberty timing view, each corner
+# written in a session that loads it alone; per mode the SDC as the timer reads it.
+VIEWS := $(OUT)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_INPUTS = $(OUT)/final.odb flow/views.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS)
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+# view name, corner loaded, other inputs, files written
+define view
+$(VIEWS)/$(1).stamp: $(OUT)/final.odb $(3) FORCE
+	$$(call stamp,$(VIEW_INPUTS) $(3),$(PNR) flow/views.tcl $(1) $(2))
+
+$(4) &: $(VIEWS)/$(1).stamp
+	@mkdir -p $(LOGS)
+	DRS_VIEW=$(1) DRS_CORNER=$(2) $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+	@for file in $(4); do test -s $$$$file || { echo "views: $$$$file not written"; exit 1; }; done
+endef
+
+$(eval $(call view,abstract,tt_025C_1v80,,$(VIEWS)/$(TOP).lef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner),$(corner),,$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view,$(mode),tt_025C_1v80,$(VIEWS)/$(TOP)_tt_025C_1v80.spef,$(VIEWS)/$(TOP)_$(mode).sdc)))
+
+$(VIEWS)/$(TOP).gds: $(OUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(OUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
 
 # CI stops after the chains are stitched on the first global placement.
 ci-flow: $(OUT)/4_scan_stitch.def $(OUT)/4_scan_stitch.v
@@ -205,10 +241,27 @@ reset-x:
 	tools/reset_x.sh
 	tools/reset_x.sh --bad
 
-own-checks: check-spares scan-shift reset-x
+# Clock trees at every corner and mode; the tight limit of the bad input must fail.
+check-clocks: $(VIEW_FILES)
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		log=$(LOGS)/clocks_$${corner}_$$mode.log; \
+		DRS_CORNER=$$corner DRS_MODE=$$mode $(PNR) scripts/check_clocks.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clocks $$corner $$mode: no result, see $$log"; status=1; }; \
+	done; done; \
+	log=$(LOGS)/clocks_bad_input.log; \
+	if DRS_CORNER=tt_025C_1v80 DRS_MODE=func DRS_LIMIT_SDC=tests/cases/clock_slew_tight.sdc \
+		$(PNR) scripts/check_clocks.tcl > $$log 2>&1; then \
+		echo "FAIL clocks: passed the 50 ps limit of tests/cases/clock_slew_tight.sdc"; status=1; \
+	else echo "clocks: fails on tests/cases/clock_slew_tight.sdc, as it must"; fi; \
+	echo "clocks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+own-checks: check-floorplan check-spares check-clocks scan-shift reset-x
 
 # whole sign-off, then the own checks
-signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds
+signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	@status=0; \
 	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -1,7 +1,11 @@
 # Constraints shared by both modes
 
 # port environment
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The block's timing views are written without the driving cell, which would count into every
+# arc of the view; the session that writes them sets drs_views.
+if {![info exists ::drs_views]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # margins
