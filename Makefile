@@ -34,6 +34,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_LIBS := $(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
 KIT_LEFS := $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef)
+KIT_CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 export DRS_OUT := $(OUT)
@@ -62,7 +63,18 @@ all: place
 # run-time SRAM views
 # The kit's Liberty limits address and mask pins to 0.04 ns, which no cell meets, and its LEFs carry
 # no antenna data. The copies drop the first and give every input pin a gate area.
-kit: $(KIT_LIBS) $(KIT_LEFS)
+# The cell LEF's copy drops the gate area that the kit gives the diode cells' pin beside its
+# diffusion area, which made antenna checks count each diode as a gate.
+kit: $(KIT_LIBS) $(KIT_LEFS) $(KIT_CELL_LEF)
+
+$(KIT_CELL_LEF): FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); \
+	awk '/^MACRO /{diode = ($$2 ~ /^sky130_fd_sc_hd__diode_/)} !(diode && /ANTENNAGATEAREA/)' $(CELL_LEF) > $$new; \
+	if awk '/^MACRO /{diode = ($$2 ~ /^sky130_fd_sc_hd__diode_/)} diode && /ANTENNAGATEAREA/{found = 1} END{exit !found}' $$new; then \
+		echo "kit: $(@F) still gives a diode a gate area"; rm $$new; exit 1; fi; \
+	if [ $$(grep -c '^MACRO ' $$new) -ne $$(grep -c '^MACRO ' $(CELL_LEF)) ]; then echo "kit: $(@F) lost a cell"; rm $$new; exit 1; fi; \
+	if cmp -s $$new $@; then rm $$new; else chmod a+r $$new; mv $$new $@; echo "kit: wrote $@"; fi
 
 $(KIT)/%_TT_1p8V_25C.lib: FORCE
 	@mkdir -p $(@D)
@@ -81,7 +93,7 @@ $(KIT)/%.lef: FORCE
 # synthesis
 synth: $(OUT)/synth.v
 
-$(OUT)/synth.stamp: $(KIT_LIBS) $(KIT_LEFS) FORCE
+$(OUT)/synth.stamp: $(KIT_LIBS) $(KIT_LEFS) $(KIT_CELL_LEF) FORCE
 	@if [ -z "$(TOP)" ] || [ -z "$(RTL)" ]; then echo "synth: $(DESIGN) gives no top or no files"; exit 1; fi
 	@if [ -n "$(UNLISTED)" ]; then echo "synth: warning: $(DESIGN) does not list $(UNLISTED)"; fi
 	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(KIT_LIBS) $(KIT_LEFS) $(CELL_LIB),$(SYNTH) $(TOP) $(RTL) $(INCLUDES))
@@ -97,7 +109,7 @@ FLOW_SHARED = $(filter-out $(wildcard flow/[0-9]_*.tcl) flow/picture.tcl flow/vi
 
 define stage
 $(OUT)/$(1).stamp: $(2) FORCE
-	$$(call stamp,$(2) $(FLOW_SHARED) flow/$(1).tcl $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS),$(PNR) flow/$(1).tcl)
+	$$(call stamp,$(2) $(FLOW_SHARED) flow/$(1).tcl $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS) $(KIT_CELL_LEF),$(PNR) flow/$(1).tcl)
 
 $(OUT)/$(1).odb $(OUT)/$(1).def &: $(OUT)/$(1).stamp
 	@mkdir -p $(LOGS)

@@ -22,9 +22,8 @@ proc route_in_detail {} {
 set markers [route_in_detail]
 
 # Antennas on the routed wires
-# The repair after global routing judges estimated wires, and the detailed routes of a few
-# long met4 nets came out longer (two nets 2 to 3% over the ratio in run r03). Nets still over
-# get diodes at their gates and are routed again, for a few rounds at most.
+# The repair after global routing judges estimated wires. Nets still over a ratio once they
+# are routed in detail get diodes at their gates and are routed again, a few rounds at most.
 set antenna_nets [check_antennas -report_file $report_dir/9_antenna.rpt]
 set antenna_round 0
 while {$antenna_nets > 0 && $antenna_round < $antenna_rounds} {

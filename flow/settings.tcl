@@ -16,7 +16,11 @@ set stage_start [clock seconds]
 
 # Views
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+# The kit's cell LEF gives the diode cells' pin a gate area as well as its diffusion, so every
+# antenna check that reads it counts a diode as a gate and finds the ratio several times
+# smaller than the rule's (net8679 in run r04: 517 against 4,262). The flow reads a run-time
+# copy without those gate areas, as the sign-off's cell LEF has them.
+set cell_lef $kit_dir/sky130_fd_sc_hd.lef
 set sram_2k sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_1k sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_masters [list $sram_2k $sram_1k]
@@ -29,7 +33,7 @@ foreach master $sram_masters {
   lappend sram_lefs $kit_dir/$master.lef
   lappend sram_libs $kit_dir/${master}_TT_1p8V_25C.lib
 }
-foreach view [concat $sram_lefs $sram_libs] {
+foreach view [concat $sram_lefs $sram_libs [list $cell_lef]] {
   if {![file exists $view]} {
     error "run-time view $view is missing"
   }
@@ -145,8 +149,8 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set tie_padding 1
 
 # Cells whose NPC shapes leave a notch under 0.27 um (npc.2) against some neighbours when they
-# abut: the tie cell, and o21ai_0 beside and2_0, whose pair left one marker in the band in
-# runs r02 and r03. Each gets one free site on both sides in every legalization.
+# abut: the tie cell, and o21ai_0 beside and2_0, a pair that left the one marker of run r03 in
+# the band. Each gets one free site on both sides in every legalization.
 set npc_padded_masters [list $tie_cell sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0]
 proc pad_npc_cells {} {
   set_placement_padding -masters $::npc_padded_masters -left $::tie_padding -right $::tie_padding
