@@ -159,13 +159,13 @@ $(OUT)/final.gds: $(OUT)/gds.stamp
 gds: $(OUT)/final.gds
 
 # hand-off views
-# GDS, LEF abstract, netlist, and per corner the SPEF and the Liberty timing view, each corner
+# GDS, LEF abstract, netlist, spare-cell map, and per corner the SPEF and the Liberty timing view, each corner
 # written in a session that loads it alone; per mode the SDC as the timer reads it.
 VIEWS := $(OUT)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_INPUTS = $(OUT)/final.odb flow/views.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS)
-VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_spares.csv \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 
@@ -191,6 +191,12 @@ $(VIEWS)/$(TOP).gds: $(OUT)/final.gds
 $(VIEWS)/$(TOP).v: $(OUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the spare-cell map of the routed block: cluster, instance, cell and place
+$(VIEWS)/$(TOP)_spares.csv: $(OUT)/final.odb
+	@mkdir -p $(@D)
+	@test -s $(OUT)/reports/9_spares.csv || { echo "views: no spare map from 9_detail_route"; exit 1; }
+	cp $(OUT)/reports/9_spares.csv $@
 
 views: $(VIEW_FILES)
 

@@ -44,6 +44,7 @@ save_stage 9_detail_route
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells $filler_cells $out_dir/final.v
+write_spare_map $report_dir/9_spares.csv
 
 # Timing and clocks on routed estimates
 # The views are written first, since the sign-off extracts its own parasitics from them.
