@@ -3,6 +3,7 @@ source flow/settings.tcl
 open_clocked_stage 8_global_route
 
 set block [ord::get_db_block]
+pad_npc_cells
 
 # Detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
