@@ -194,3 +194,13 @@ Integration
   40 um from the die's south edge (*boryeong-drs specification*, Floorplan).
   The chip grid must use the same pitch, width and offset over the block, so
   that no strap of one net crosses a strap of the other.
+* ``make views`` writes the hand-off views under ``build/drs/views``: the
+  GDS, a LEF abstract (``drs_top.lef``), the routed netlist (``drs_top.v``),
+  the spare-cell map (``drs_top_spares.csv``), and for each of ss_100C_1v60,
+  tt_025C_1v80 and ff_n40C_1v95 a SPEF and a Liberty timing view. Each
+  corner's view is written in a session that loads that corner alone, from the
+  functional constraints without a driving cell on the inputs, so the chip's
+  own drivers count in full and no arc carries a driver twice. The SDC of each
+  mode (``drs_top_func.sdc``, ``drs_top_shift.sdc``) is written as the timer
+  read it on the routed block, with the port budgets counted from the mean
+  clock arrival.

@@ -464,12 +464,17 @@ North-row gaps are 60.3 um and south-row channels 100.3 um. Each macro keeps a
 10 um halo, and soft blockages fill the north gaps and the lower half of each
 south channel so that the placer leaves them to the pin buses.
 
-Spare-cell clusters (a NAND2, a NOR2, an inverter, a mux, a tie cell and one
-scan flop each) make up 3% of the placed cell area: 178 clusters and 1,068
-cells on a grid of 140 um, with a cluster added beside any flop that the grid
-leaves more than 150 um away. The plan's 200 clusters on 130 um assumed twice
-the cell area and came to 3.7%. Their flops are clocked by clk_core's tree and
-their inputs are tied.
+Spare-cell clusters (a tie cell, a NAND2, a NOR2, an AND2, an OR2, an
+inverter, a mux and one scan flop each) make up 3% of the final cell area: 175
+clusters and 1,400 cells on a grid of 140 um, with a cluster added beside any
+flop that the grid leaves more than 150 um away. They go in after the scan
+chains are stitched, so they are sized for the growth that the clock tree,
+repair and antenna diodes bring afterwards (a factor of 1.17 on the cell area),
+and each cluster takes the number of gates that comes nearest its share. The
+plan's 200 clusters on 130 um assumed twice the cell area and came to 3.7%.
+Their flops are clocked by clk_core's tree and their inputs are tied. The flow
+writes the map of every spare cell (cluster, instance, cell, place) from the
+routed database, and it is handed off with the views.
 
 Metal-only respin
 -----------------
