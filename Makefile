@@ -105,7 +105,7 @@ $(OUT)/synth.v: $(OUT)/synth.stamp
 
 # physical stages
 # Each stage reads the database of the one before and writes its own .odb and .def.
-FLOW_SHARED = $(filter-out $(wildcard flow/[0-9]_*.tcl) flow/picture.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(wildcard flow/[0-9]*_*.tcl) flow/picture.tcl flow/views.tcl,$(wildcard flow/*.tcl))
 
 define stage
 $(OUT)/$(1).stamp: $(2) FORCE
@@ -127,10 +127,11 @@ $(eval $(call stage,6_detail_place,$(OUT)/5_spares.odb))
 $(eval $(call stage,7_cts,$(OUT)/6_detail_place.odb))
 $(eval $(call stage,8_global_route,$(OUT)/7_cts.odb))
 $(eval $(call stage,9_detail_route,$(OUT)/8_global_route.odb))
+$(eval $(call stage,10_eco,$(OUT)/9_detail_route.odb))
 
-# The last stage also writes the final database, DEF and netlist.
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: $(OUT)/9_detail_route.odb
-	@test -s $@ || { echo "$@: not written by 9_detail_route"; exit 1; }
+# The last stage, the ECO on the routed block, also writes the final database, DEF and netlist.
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: $(OUT)/10_eco.odb
+	@test -s $@ || { echo "$@: not written by 10_eco"; exit 1; }
 
 floorplan: $(OUT)/1_floorplan.odb
 place: $(OUT)/6_detail_place.odb
@@ -195,8 +196,8 @@ $(VIEWS)/$(TOP).v: $(OUT)/final.v
 # the spare-cell map of the routed block: cluster, instance, cell and place
 $(VIEWS)/$(TOP)_spares.csv: $(OUT)/final.odb
 	@mkdir -p $(@D)
-	@test -s $(OUT)/reports/9_spares.csv || { echo "views: no spare map from 9_detail_route"; exit 1; }
-	cp $(OUT)/reports/9_spares.csv $@
+	@test -s $(OUT)/reports/10_spares.csv || { echo "views: no spare map from 10_eco"; exit 1; }
+	cp $(OUT)/reports/10_spares.csv $@
 
 views: $(VIEW_FILES)
 

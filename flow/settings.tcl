@@ -234,6 +234,11 @@ set antenna_rounds 3
 set route_setup_margin 0.05
 set route_hold_margin 0.05
 set route_slew_margin 40
+# The ECO after routing repairs on extracted wires, so smaller margins serve there. Its
+# extraction and the sign-off's read the worst hold at ff 8 ps apart on one layout (+0.097
+# against +0.105 ns in run r04), which the hold margin covers.
+set eco_slew_margin 10
+set eco_hold_margin 0.02
 
 # Detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -322,6 +327,80 @@ proc open_clocked_stage {stage} {
 proc save_stage {stage} {
   write_db $::out_dir/$stage.odb
   write_def $::out_dir/$stage.def
+}
+
+# Detailed routing on the signal layers. Returns the markers left, which the stage's
+# report KEY_drc.rpt lists (KEY is the stage's number).
+proc route_in_detail {key} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  set report $::report_dir/${key}_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  puts "route: $markers markers after detailed routing"
+  return $markers
+}
+
+# Antennas on the routed wires
+# The repair after global routing judges estimated wires. Nets still over a ratio once they
+# are routed in detail get diodes at their gates and are routed again, a few rounds at most.
+# Returns {markers nets}: the router's markers and the nets still over, which KEY_antenna.rpt lists.
+proc repair_routed_antennas {key markers} {
+  set report $::report_dir/${key}_antenna.rpt
+  set nets [check_antennas -report_file $report]
+  set round 0
+  while {$nets > 0 && $round < $::antenna_rounds} {
+    incr round
+    puts "route: antenna round $round for $nets nets"
+    repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+    set markers [route_in_detail $key]
+    set nets [check_antennas -report_file $report]
+  }
+  puts "route: $nets nets break the antenna rule after $round rounds of repair"
+  return [list $markers $nets]
+}
+
+# Figures of a routed stage on routed estimates: timing, clocks and wire length, into the
+# stage's reports and summary; fails on router markers or antenna nets left.
+proc report_routed_stage {stage markers antenna_nets args} {
+  set key [lindex [split $stage _] 0]
+  set block [ord::get_db_block]
+  estimate_parasitics -global_routing
+  set setup_wns [sta::worst_slack -max -corner $::slow_corner]
+  set setup_tns [sta::total_negative_slack -max -corner $::slow_corner]
+  set hold_slow [sta::worst_slack -min -corner $::slow_corner]
+  set hold_fast [sta::worst_slack -min -corner $::fast_corner]
+  report_checks -path_delay max -scenes $::slow_corner -group_path_count $::worst_paths -endpoint_path_count 1 \
+    -sort_by_slack -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3 > $::report_dir/${key}_setup_paths.rpt
+  report_checks -path_delay min -scenes $::fast_corner -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3 > $::report_dir/${key}_hold_ff.rpt
+  set figures [dict get [report_clock_figures $::report_dir/${key}_clocks.rpt] clk_core]
+  set wire 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      incr wire [[$net getWire] getLength]
+    }
+  }
+  set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
+  puts [format "route: setup WNS %.3f ns, TNS %.3f ns at %s" $setup_wns $setup_tns $::slow_corner]
+  puts [format "route: hold %.3f ns at %s, %.3f ns at %s" $hold_slow $::slow_corner $hold_fast $::fast_corner]
+  write_summary $stage \
+    wns_ns [format %.3f $setup_wns] tns_ns [format %.3f $setup_tns] \
+    hold_ss_ns [format %.3f $hold_slow] hold_ff_ns [format %.3f $hold_fast] \
+    drc_markers $markers antenna_nets $antenna_nets wire_um [format %.0f $wire_um] \
+    latency_ss_ns [format %.3f [dict get $figures $::slow_corner mean]] \
+    spread_ss_ns [format %.3f [dict get $figures $::slow_corner spread]] {*}$args
+  if {$markers > 0} {
+    error "detailed routing left $markers markers, listed in $::report_dir/${key}_drc.rpt"
+  }
+  if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rule after routing, listed in $::report_dir/${key}_antenna.rpt"
+  }
 }
 
 # Centre of an instance in microns
