@@ -15,4 +15,5 @@ r01    d6e29a4 (RTL), flow of    placed    +0.919    0.000     +0.047    116    
        6c9b59a                                                           (trial)    run
 r02    9a1a787                   signoff   +0.523    0.000     +0.045    0          1      359,880      r02_first_signoff
 r03    cf0e5c1                   signoff   +0.391    0.000     +0.072    0          1      365,312      r03_signoff
+r04    1f91c20                   signoff   +0.401    0.000     +0.087    0          0      363,556      r04_signoff
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
