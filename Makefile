@@ -228,8 +228,15 @@ equiv-flow: $(OUT)/4_scan_stitch.v
 early: $(OUT)/4_scan_stitch.def
 	signoff run signoff/drs.toml --early $< --out $(BUILD)/signoff/drs.early -j $(THREADS)
 
+# The faulty DEF of tests/cases must fail every item it breaks.
 check-floorplan: $(OUT)/4_scan_stitch.def
+	@mkdir -p $(LOGS)
 	python3 scripts/check_floorplan.py $<
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_faults.def > $(LOGS)/floorplan_bad_input.log 2>&1; then \
+		echo "FAIL floorplan check: passed tests/cases/floorplan_faults.def"; exit 1; fi
+	@grep -q 'floorplan check: 6 failed' $(LOGS)/floorplan_bad_input.log || \
+		{ echo "FAIL floorplan check: tests/cases/floorplan_faults.def did not fail its six items, see $(LOGS)/floorplan_bad_input.log"; exit 1; }
+	@echo "floorplan check: fails on tests/cases/floorplan_faults.def, as it must"
 
 # The testbench and the flow are independent, so a failure of one still lets the other report.
 ci:

@@ -16,4 +16,10 @@ r01    d6e29a4 (RTL), flow of    placed    +0.919    0.000     +0.047    116    
 r02    9a1a787                   signoff   +0.523    0.000     +0.045    0          1      359,880      r02_first_signoff
 r03    cf0e5c1                   signoff   +0.391    0.000     +0.072    0          1      365,312      r03_signoff
 r04    1f91c20                   signoff   +0.401    0.000     +0.087    0          0      363,556      r04_signoff
+r05    ecc4b3b                   signoff   +0.400    0.000     +0.101    0          0      363,866      r05_signoff
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
+
+Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
+marker, both pending then), r04 ``SIGNOFF FAIL`` (two pins 8 and 9 ps over the
+slew limit at ss), r05 ``SIGNOFF PASS``. Each record holds the excerpts of its
+reports and the layout picture.

@@ -2,16 +2,16 @@ name,figure,value
 drs,bench_mpps,19.501
 drs,bench_window_end_ns,342582
 drs,bench_window_start_ns,188742
-drs,cell_area_um2,365312
+drs,cell_area_um2,363866
 drs,core_area_um2,5.1621e+06
 drs,die_area_um2,5.28078e+06
 drs,excepted_endpoints,370
 drs,exceptions,11
-drs,hold_slack_ns,0.072211
+drs,hold_slack_ns,0.101424
 drs,max_delays_ns,12
 drs,period_ns,12.82
-drs,power_mw,83.4197
-drs,setup_slack_ns,0.391074
+drs,power_mw,83.4163
+drs,setup_slack_ns,0.400016
 drs,synth_cells,18760
 drs,timed_endpoints,29437
-drs,wire_length_um,2.47948e+06
+drs,wire_length_um,2.49285e+06
