@@ -32,8 +32,8 @@ if {$congested > 0} {
 
 # Antennas
 # Diodes and repeaters go in ahead of the repair, so that it sees their loads. The margin is
-# wide because the router cures met4 wires with jumpers down to met3, which the sign-off's
-# check does not credit on the top layer.
+# wide because this repair judges global routes, and the detailed routes of long met4 nets
+# come out longer; the detailed-route stage checks and repairs again.
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 
 # Repair on routed estimates
