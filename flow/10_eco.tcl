@@ -52,7 +52,8 @@ foreach net [$block getNets] {
 # Repair
 # As after the tree, test_mode's case analysis is lifted for the electrical repair. The delay
 # cells of hold repair keep their size: on its first run this repair swapped one behind
-# desc_data[43] for a buffer, for its slew, and took that port's hold to -0.032 ns at ff.
+# desc_data[43] for a buffer, for its slew, and took that port's hold to -0.032 ns at ff by
+# the flow's extraction.
 # Hold is repaired again afterwards on the extracted wires all the same.
 remove_fillers
 global_route -start_incremental

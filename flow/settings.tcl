@@ -18,7 +18,8 @@ set stage_start [clock seconds]
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 # The kit's cell LEF gives the diode cells' pin a gate area as well as its diffusion, so every
 # antenna check that reads it counts a diode as a gate and finds the ratio several times
-# smaller than the rule's (net8679 in run r04: 517 against 4,262). The flow reads a run-time
+# smaller than the rule's (net8679 of the first layout after run r03: 517 against 4,262 in a
+# sign-off run of its antenna and DRC checks alone). The flow reads a run-time
 # copy without those gate areas, as the sign-off's cell LEF has them.
 set cell_lef $kit_dir/sky130_fd_sc_hd.lef
 set sram_2k sky130_sram_2kbyte_1rw1r_32x512_8
@@ -235,8 +236,8 @@ set route_setup_margin 0.05
 set route_hold_margin 0.05
 set route_slew_margin 40
 # The ECO after routing repairs on extracted wires, so smaller margins serve there. Its
-# extraction and the sign-off's read the worst hold at ff 8 ps apart on one layout (+0.097
-# against +0.105 ns in run r04), which the hold margin covers.
+# extraction read the worst hold at ff 10 ps above the sign-off's on one layout (+0.097
+# against +0.087 ns in run r04), which the hold margin covers.
 set eco_slew_margin 10
 set eco_hold_margin 0.02
 

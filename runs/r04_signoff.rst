@@ -45,7 +45,8 @@ What changed since r03:
 * Antennas. The kit's cell LEF gives the pin of ``sky130_fd_sc_hd__diode_2``
   a gate area beside its diffusion area, so the router's repair and its check
   counted every diode as a gate and read a net's ratio several times too low
-  (net8679, an SRAM chip select, read 517 against the sign-off's 4,262). The
+  (net8679, an SRAM chip select on the first layout after r03, read 517
+  where a sign-off run of the antenna and DRC checks alone gave 4,262). The
   flow now reads a run-time copy of the cell LEF without that gate area. r03
   put its two antenna nets down to met4 jumpers that the sign-off does not
   credit; that was wrong, the diode's gate area was the cause.
