@@ -5,7 +5,10 @@ r05: whole sign-off after the ECO on extracted wires
 ``ecc4b3b``: synthesis, the flow to GDS with the new ECO stage, the hand-off
 views, the whole sign-off and the own checks, 34 minutes on eight cores. The
 RTL is the frozen one (``d6e29a4``). ``runs/signoff.csv`` holds the figures
-that this run recorded.
+that this run recorded. Later commits up to ``cb1f58c`` change comments,
+documents and the own floorplan check's bad-input run only; the flow rebuilt
+at ``cb1f58c`` gives a final DEF byte for byte equal to this run's (sha256
+``c96956434d28...``).
 
 .. image:: r05_routed.png
 
