@@ -87,3 +87,7 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_mpps"         # FIGURE mpps from the sustained workload
 min = 19.5
+
+[[goal]]
+figure = "die_area_um2"       # outline at RTL freeze: 4,343 x 1,216 um, from 45% starting utilization
+max = 5290000
