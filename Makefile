@@ -293,6 +293,9 @@ signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# revision B and the reports have makefiles of their own
+include $(sort $(wildcard mk/*.mk))
+
 clean:
 	rm -rf $(OUT) $(KIT) $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs.early
 
