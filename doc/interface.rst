@@ -118,8 +118,8 @@ address        name              access  reset        content
 0x0000         ID                RO      0x0D5C0001   block identity and revision
 0x0001         STATUS            mixed   0            bit 0 ``init`` (RO, sweep running); bit 1
                                                       ``overdue`` (W1C, sticky, heap lag seen); bit 2
-                                                      ``root_due`` (RO, live); bit 3 reserved for the
-                                                      backlog flag of revision B; 31:4 reserved
+                                                      ``root_due`` (RO, live); bit 3 ``backlog``
+                                                      (revision B, below); 31:4 reserved
 0x0002         SEED_DELAY        RW      0x2545F491   delay LFSR state; reads give the live state
 0x0003         SEED_JITTER       RW      0x9E3779B9   jitter LFSR state; reads give the live state
 0x0010         CNT_DESC          RO/C    0            descriptors taken (flow 0 included)
@@ -132,7 +132,7 @@ address        name              access  reset        content
 0x0017         CNT_TAG           RO/C    0            tagged descriptors sent
 0x0020 + p     CNT_PROFILE[p]    RO/C    0            descriptors of profile p (flow 0 excluded)
 0x0040 + p     PROFILE[p]        RW      0            7:0 ``rho``; 18:8 ``span``; 19 ``enable``;
-                                                      20 ``reorder`` (reserved, stored only); 31:21 reserved
+                                                      20 ``reorder`` (revision B, below); 31:21 reserved
 0x0400 + k     CDF[k]            RW      (none)       k = {profile[2:0], point[6:0]}; 19:0 delay in ticks;
                                                       a value in 19:0 above 2^18 stores 2^18; 31:20 read 0
 0x0800 + f     FLOW_STATE[f]     RO      (swept)      {n[11:0], L[19:0]} of flow f
@@ -141,6 +141,42 @@ address        name              access  reset        content
 RO/C counters are 32 bits and wrap. A write of any value clears them. W1C bits
 clear where a 1 is written. With ``PROFILES`` at 4, the addresses of profiles 4
 to 7 (CNT_PROFILE, PROFILE and CDF) are unmapped.
+
+Revision B
+~~~~~~~~~~
+
+The revisions differ in two register bits, and ID is the same in both.
+
+==================  ==========  ==================================  ======================================
+bit                 reset       base                                revision B
+==================  ==========  ==================================  ======================================
+PROFILE[p] bit 20   0           RW, stored and read back, no        RW, ``reorder``: packets of profile p
+                                effect                              bypass the order clamp
+STATUS bit 3        0           reserved, reads 0, ignores writes   ``backlog``: sticky, W1C, set when the
+                                                                    root is due in the cycle after a
+                                                                    release transfer
+ID                  0x0D5C0001  0x0D5C0001                          0x0D5C0001
+==================  ==========  ==================================  ======================================
+
+The core serves a plain register access in the cycle in which its register
+unit first sees the request. A read returns the value that the register holds
+in that cycle, and a write takes effect at the edge that ends it. The next
+access is served several cycles later at the earliest, because the bridge's
+handshake runs through both synchronizers in between. For ``backlog`` this
+gives:
+
+=================================================  ==========================================
+event                                              bit 3 of a read served after it
+=================================================  ==========================================
+release transfer, root due in the next cycle       the value before the event if served in
+                                                   that next cycle, 1 if served later
+release transfer, root not due in the next cycle   unchanged
+write with bit 3 at 1, served in cycle W           0, unless the flag was set at the end of W
+                                                   or later
+write with bit 3 at 0                              unchanged
+end of a core reset                                0 (bit 0 reads 1 during the sweep)
+end of a ring reset                                unchanged
+=================================================  ==========================================
 
 Requests that meet
 ------------------
@@ -152,12 +188,18 @@ ring write to CDF against a lookup         A lookup owns both CDF ports in its c
                                            ring access waits for a free cycle (at most one) and then
                                            completes. A lookup in the same slot reads the old or the
                                            new entry; the order is free.
-ring write to PROFILE against a packet     A packet uses the profile word as it stands in its lookup
-                                           cycle; the order within that cycle is free.
+ring write to PROFILE against a packet     A packet uses ``rho``, ``span`` and ``enable`` as the word
+                                           stands in its lookup cycle, and in revision B ``reorder``
+                                           as it stands in its write-back cycle, six cycles later. A
+                                           write served in between gives the packet the old fields
+                                           and the new ``reorder``. The order within either cycle is
+                                           free.
 ring read of FLOW_STATE against the sweep  They use different cycles of the slot and never meet. During
                                            the sweep after a core reset the read waits until it ends.
-two packets of one flow, 4 cycles apart    The second sees the first's n and L (forwarded). It can
-                                           never be clamped below the first's release time.
+two packets of one flow, 4 cycles apart    The second sees the first's n and t' as its L (forwarded).
+                                           It is never clamped below the first's release time. In
+                                           revision B, when its own ``reorder`` is 1, it is not
+                                           clamped at all and can get an earlier time.
 sweep against a packet of the same flow    The packet wins. The sweep leaves that entry until its
                                            next pass.
 insert against pop                         Slot order as in the specification's *Operation slots*:
@@ -169,6 +211,16 @@ counter write against its own increment    The write wins: the counter reads 0 a
 seed write against an LFSR advance         The write wins: the draw after it starts from the written seed.
 STATUS write of 1 to ``overdue`` while     The set wins: the bit stays 1.
 the lag is still not zero
+STATUS write of 1 to ``backlog`` in the    The set wins: the bit stays 1.
+cycle that sets it (revision B)
+STATUS read in the cycle after a release   The read returns the flag as it was before the sample. The
+transfer (revision B)                      set shows from the next cycle on.
+release transfer and an insert at one      The inserted head is part of the root that the flag
+edge (revision B)                          samples. When it is due, the flag is set.
+release transfer and a head for the        Cannot meet in the sample. The head is taken at a later
+released flow (revision B)                 edge and reaches the root after the sampled cycle.
+core reset against a ``backlog`` set       The reset wins: the flag reads 0 after the reset.
+(revision B)
 =========================================  ==============================================================
 
 Reset
@@ -204,3 +256,32 @@ Integration
   mode (``drs_top_func.sdc``, ``drs_top_shift.sdc``) is written as the timer
   read it on the routed block, with the port budgets counted from the mean
   clock arrival.
+
+Revisions
+~~~~~~~~~
+
+Both revisions have the same ports, pins, port timing and register map. What
+differs is seen in the registers and in the release times.
+
+===============================  ================================  ==================================
+item                             base                              revision B
+===============================  ================================  ==================================
+ports, pins and port timing      as listed above                   the same
+ID                               0x0D5C0001                        0x0D5C0001
+PROFILE[p] bit 20 ``reorder``    stored only                       bypasses the order clamp
+STATUS bit 3 ``backlog``         reads 0                           sticky flag, write 1 to clear
+CNT_ORDER_CLAMP                  counts every raise                counts raises of packets whose
+                                                                   profile has ``reorder`` at 0
+release times of one flow        never fall from packet to packet  can fall where ``reorder`` is set
+===============================  ================================  ==================================
+
+* The block's ID does not tell the revisions apart. Take the revision from the
+  chip's stepping identity.
+* Keep ``reorder`` at 0 in software written for the base. The base ignores
+  the bit, but revision B acts on it.
+* A STATUS write of all ones, as used to clear ``overdue``, also clears
+  ``backlog`` on revision B.
+* With ``reorder`` set, the buffer manager gets heads whose time can lie
+  before that of the flow's previous head, and far in the past. The head
+  interface is unchanged and the heap raises such a head so that it leaves at
+  once (*boryeong-drs specification*, Metal-only respin).

@@ -151,8 +151,9 @@ order clamp gives ``t' = L`` when t is earlier than L, and t otherwise, and
 counts each raise in the order-clamp counter. The flow-state word is written
 back as ``{n_new, t'}``. The tagged descriptor carries t'.
 
-The profile word has a reserved read/write bit ``reorder``. In this revision it
-is only stored. The metal-only respin lets it bypass the clamp (t' = t).
+The profile word has a read/write bit ``reorder``. The base revision only
+stores it. In revision B it lets the packets of its profile bypass the clamp
+(t' = t), as given in *Metal-only respin*.
 
 Flow state
 ~~~~~~~~~~
@@ -479,10 +480,97 @@ routed database, and it is handed off with the views.
 Metal-only respin
 -----------------
 
-Revision B carries two changes on spare cells alone: the per-profile reorder
-bit, which forces the clamp select in the flow-state loop to pass the
-unclamped time, and a sticky backlog flag in bit 3 of the status register, set
-when the root is still due in the cycle after a release and cleared by writing
-1. The base design brings ``root_due``, the release handshake and the clamp
-select near spare clusters, and keeps at least 1 ns of setup slack on the
-clamp select.
+Revision B is a metal-only respin of the routed base. It reconnects spare cells
+that are already in the layout and adds, moves or resizes no cell, so every
+layer from diffusion through li1 stays as in the base. It carries two changes:
+the per-profile reorder bit, which forces the clamp select in the flow-state
+loop to pass the unclamped time, and a sticky backlog flag in bit 3 of the
+status register. The ports and their timing are unchanged. Every other
+register behaves as in the base, except that CNT_ORDER_CLAMP does not count a
+packet that bypasses the clamp. ID reads 0x0D5C0001 in both revisions. We keep it on purpose,
+because the respin changes no port and no base register, and software that
+needs the revision takes it from the chip's stepping.
+
+The base design brings ``root_due``, the release handshake and the clamp select
+near spare clusters, and keeps at least 1 ns of setup slack on the clamp select.
+A spare flop has no reset pin and is clocked by clk_core's tree, so any new
+state that a core reset clears is cleared as data, at every clk_core edge while
+the synchronized core reset is asserted.
+
+Reorder
+~~~~~~~
+
+Counting cycle 0 as the first cycle after the edge that starts a descriptor
+down the path, a packet reads ``rho``, ``span`` and ``enable`` from its profile
+word in cycle 1 (the lookup cycle) and writes its flow-state word back in cycle
+7 (the write-back cycle). Its tagged descriptor can be valid from cycle 8.
+
+In the write-back cycle the jitter unit reads bit 20 of PROFILE[p] as the word
+stands in that cycle, where p is the profile that the packet's lookup used.
+When the bit is 1:
+
+* t' = t, whether or not t is earlier than L,
+* the flow-state word is written back as ``{n_new, t}``, so L can move back,
+* CNT_ORDER_CLAMP does not count the packet,
+* a packet of the same flow four cycles behind is forwarded this t as its L.
+
+The delay, the jitter and ``n_new`` are the same as with the bit at 0, and the
+bit acts whether or not the profile is enabled. With the bit at 0 a packet is
+clamped and counted as in the base. A profile that does not exist reads the
+bit as 0.
+
+Tagged descriptors still leave in arrival order, but a flow's release times no
+longer rise from packet to packet. The buffer manager returns only the head of
+each queue, so the packets of one flow are still released in arrival order,
+and a head whose time has passed when it is returned leaves at once. A packet
+whose profile has the bit at 0 is clamped against the L left by the packet just
+before it, not against the latest time of the flow. For example, flow 9 sends A
+(profile 0, reorder 0, t' = 5,000), then B (profile 1, reorder 1, t = 100), then
+C (profile 0, t = 200). B leaves the clamp at 100 and C at 200, and neither is
+counted.
+
+Because t' is no longer bounded below by L, a head can come back to the heap
+long after its time, further back than half the wrap. The heap still raises
+every head that is more than 2^17 ticks earlier than ``sched`` to
+``sched - 2^17`` before it enters (*Head input*), so such a head stays due.
+Second-review case 6, with jitter 0 unless given:
+
+#. P1 of flow 5 (profile with reorder 1) arrives at tick 0 with a delay of
+   262,144, so t' = 262,144 and L = 262,144.
+#. P2 of flow 5 arrives at tick 10 with a delay of 0. t = 10 is earlier than
+   L, so t' = 10 and L = 10, and CNT_ORDER_CLAMP does not count it.
+#. Q of flow 6 arrives at tick 262,100 with a delay of 262,144 and jitter
+   +1,000, so its head time is 525,244. It waits in the heap behind P1.
+#. P1 is released at tick 262,144, Q becomes the root with ``sched`` =
+   262,144, and the buffer manager returns P2 as flow 5's head with time 10.
+#. 10 lies 262,134 ticks before ``sched``, so the heap takes the head as
+   131,072. That is 394,172 ticks ahead of Q, so P2 becomes the root and is
+   due, and ``rel_valid`` for flow 5 rises within four cycles of the head
+   transfer.
+
+Without the raise, Q - 10 = 525,234 exceeds 2^19, so 10 would read as 523,342
+ticks after Q. P2 would sort behind Q and could not leave before it, at least
+263,100 ticks (67 ms) late.
+
+Backlog flag
+~~~~~~~~~~~~
+
+STATUS bit 3 ``backlog`` shows that a release strobe was taken while the next
+head was already waiting. The flag samples the cycle that begins at a release
+transfer edge (``rel_valid`` and ``rel_ready`` high). If ``root_due`` is high
+in that cycle, the flag is set at the edge that ends it. The root in that cycle
+is the one registered at the transfer edge, so a head inserted at that edge
+counts. It is never the entry just released, because the pop that loaded the
+release register put the next entry into the root at the same edge (or left
+the root empty when the heap held one entry), and ``rel_valid`` is low until
+that edge. A head returned for the released flow is taken at a later edge, so
+it cannot reach the root in the sampled cycle.
+
+The flag is sticky. A ring write of STATUS with bit 3 at 1 clears it, and a
+write with bit 3 at 0 leaves it. When a set and a clearing write fall in the
+same cycle the set wins, as for ``overdue``. Bits 1 and 3 clear independently.
+
+A core reset clears the flag. It is cleared as data at every clk_core edge
+while the synchronized core reset is asserted, which the minimum reset length
+of 200 ns (about 15 clk_core edges) already provides. A ring reset alone
+leaves the flag as it is.
