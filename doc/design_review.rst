@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could
-show. A second review of the plan added six more cases. The tables keep each
+show. A second review of the plan added six more cases, and the revision B
+plan had a review of its own. The tables keep each
 failing case, its severity, the fix (or why there is none) and the test or run
 that covers it. Runs of the testbench are named by their plusargs
 (``+test=NAME``).
@@ -131,3 +132,86 @@ Second review
      - The respin's reorder option lets a head older than half the wrap enter the heap as future.
      - Heads older than 2^17 against the scheduler time are raised before they enter the heap.
      - ``test=overdue``
+
+Revision B review
+-----------------
+
+The revision B plan (a metal-only respin with a per-profile reorder bit and a
+sticky backlog flag) was worked through from the requirements, the
+specification and the interface description alone. Where a finding asked what
+the base does, the answer was taken from the frozen RTL and the routed base of
+run r05, and each fix is in the documents. No base RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - high
+     - A packet of profile 3 with PROFILE[3] bit 20 set reaches its write-back cycle. With the eight bit-20 flops taken to be at the west end (west of x = 610 um) and the clamp select under FS0 and FS1, the 8:1 reorder mux spans 1.5 to 2.9 mm and needs 7 to 13 ns against a 12.82 ns cycle.
+     - None needed in the base, because the case's placement premise does not hold. The bit-20 flops are placed at x = 1,018 to 1,089 um, y = 492 to 620 um, beside the held profile flops (x = 1,145 to 1,148 um) and about 0.75 mm west of ``u_jitter.order_clamp`` (x = 1,821.6, y = 677.3 um). The mux stays beside those flops and one wire of about 0.75 mm reaches the select.
+     - revision B sign-off (record r08)
+   * - B2
+     - medium
+     - Second-review case 6 with ``rel_ready`` held low from tick 262,000 to 562,144. Read as ending 2^19 behind ``sched``, the raise misses P2 (562,134 behind), which then leaves 124 ms late. A reorder head can come back 397,310 ticks behind without a stall, so a stall of 126,978 ticks would be enough.
+     - Documented limit. The raise compares against ``sched - 2^17`` and so reaches 655,360 ticks behind ``sched``, and the case's P2 (562,134 behind) is raised. With reorder in use every head is raised for stalls of up to 655,360 - 397,310 = 258,050 ticks (66.1 ms). Without reorder the base bound of 655,360 ticks holds.
+     - pending: ``test=reorder_case6``
+   * - B3
+     - low
+     - Case 6 as written. P2 enters at ``sched - 2^17``, so ``room`` is 0 while it is the root. If ``now`` advances then, ``lag`` becomes 1, ``overdue`` is set and ``desc_ready`` drops until the pop, now in normal traffic.
+     - The effect on ``overdue`` and ``desc_ready`` is listed with revision B's differences. No RTL change.
+     - ``test=reorder_case6``
+   * - B4
+     - low
+     - The heap holds one entry (flow 7, time 100) with ``sched`` at 200, and it is released. If ``root_due`` did not need a valid root, the empty root (time 0) would read as due and set ``backlog``.
+     - ``root_due`` is defined as a valid root (flow not 0) that is due, as the base computes it. The release of the last entry is in the table of ``backlog`` events (bit unchanged).
+     - ``test=backlog``
+   * - B5
+     - medium
+     - A STATUS read claimed in the first clk_ring cycle after ``rst_core_n`` rises may get status 2 or be served, and no delay is given. A frame in the bridge when ``rst_core_n`` falls has no stated outcome, and the reset table and the clock section disagree on which halves of the bridge a core reset clears.
+     - Stated from the base RTL. A claimed frame gets status 2 until the node's copy of the reset is released at the second clk_ring edge after the rise (the third when the rise meets the first edge's capture window). A frame waiting in the bridge when ``rst_core_n`` falls leaves with status 2 at the next clk_ring edge. Either reset clears both halves, in the reset table as in the clock section.
+     - ``test=reset``
+   * - B6
+     - low
+     - With the kit's areas a cluster takes 65.06 um2, so 175 clusters would be 3.5% of 277,900 x 1.17 um2. The 3.7% for 200 clusters and the 3% for 175 also disagree.
+     - Restated with the kit's areas and the measured share: 175 clusters, 1,400 cells, 11,386 um2, 3.13% of the final 363,866 um2 (run r05). The final area is above 277,900 x 1.17, because repair, the clock tree, hold buffers and diodes added more. The 200-cluster comparison is dropped.
+     - spare-cell check (run r05)
+   * - B7
+     - low
+     - Software reads ID on revision B to learn the revision and gets the base value.
+     - ID is described as block identity only. The revision comes from the chip's stepping.
+     - documents
+   * - B8
+     - low
+     - With ``PROFILES`` at 6, a ring write of 0x00100000 to PROFILE[6] and a read of it or of CNT_PROFILE[6] have no stated status or data.
+     - Stated from the base RTL. The PROFILE, CNT_PROFILE and CDF addresses of every absent profile are unmapped (status 2, data 0, nothing stored) for any count below 8.
+     - pending: ``test=ring`` with ``PROFILES`` at 6
+   * - B9
+     - low
+     - The ``backlog`` flop and the flop that remembers the transfer are spare flops. On a branch behind a clock gate they could miss a clear or a set, and inserted after stitching they stay outside the chains.
+     - In the routed netlist of run r05 every spare flop's CLK reaches the clk_core pin through clock buffers only. The used spare flops stay unscanned (SCE and SCD tied) and are listed as such, because a chain would have to be re-stitched in metal, which changes the base chains' order and the scan shift check's lengths.
+     - routed netlist (run r05), scan shift check
+
+The cases below were worked as well and showed no fault.
+
+=========  ======================================================================
+unit       cases without a fault
+=========  ======================================================================
+reorder    reorder at 0 in every profile (as the base but for STATUS bit 3), one
+           profile set with one flow (A, B and C of the specification's example)
+           and with two flows, two packets of one flow four cycles apart with the
+           bit set on either, the draws with the bit at 0 and 1, a disabled
+           profile with the bit set, a PROFILE write served between the lookup
+           and write-back cycles, case 6 without a stall, the range of heap times,
+           and the OR at the clamp select against its 1 ns of slack
+backlog    back-to-back releases, a release after a long stall, an insert at the
+           transfer edge, each kind of STATUS write, a set against a clearing
+           write, a read in the sampled cycle, a core reset alone, a ring reset
+           alone, the sweep after a core reset, and the reset values of both new
+           bits
+=========  ======================================================================

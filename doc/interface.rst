@@ -115,11 +115,12 @@ Registers are served during the sweep after a core reset.
 =============  ================  ======  ===========  =====================================================
 address        name              access  reset        content
 =============  ================  ======  ===========  =====================================================
-0x0000         ID                RO      0x0D5C0001   block identity and revision
+0x0000         ID                RO      0x0D5C0001   block identity (the revision comes from the chip's
+                                                      stepping)
 0x0001         STATUS            mixed   0            bit 0 ``init`` (RO, sweep running); bit 1
                                                       ``overdue`` (W1C, sticky, heap lag seen); bit 2
-                                                      ``root_due`` (RO, live); bit 3 ``backlog``
-                                                      (revision B, below); 31:4 reserved
+                                                      ``root_due`` (RO, live, root valid and due); bit 3
+                                                      ``backlog`` (revision B, below); 31:4 reserved
 0x0002         SEED_DELAY        RW      0x2545F491   delay LFSR state; reads give the live state
 0x0003         SEED_JITTER       RW      0x9E3779B9   jitter LFSR state; reads give the live state
 0x0010         CNT_DESC          RO/C    0            descriptors taken (flow 0 included)
@@ -139,13 +140,17 @@ address        name              access  reset        content
 =============  ================  ======  ===========  =====================================================
 
 RO/C counters are 32 bits and wrap. A write of any value clears them. W1C bits
-clear where a 1 is written. With ``PROFILES`` at 4, the addresses of profiles 4
-to 7 (CNT_PROFILE, PROFILE and CDF) are unmapped.
+clear where a 1 is written. With ``PROFILES`` below 8, the CNT_PROFILE, PROFILE
+and CDF addresses of every profile from ``PROFILES`` to 7 are unmapped. With 6
+profiles, for example, a write of 0x00100000 to PROFILE[6] (0x0046) answers
+with status 2 and stores nothing, and a read of PROFILE[6] or CNT_PROFILE[6]
+answers with status 2 and data 0.
 
 Revision B
 ~~~~~~~~~~
 
-The revisions differ in two register bits, and ID is the same in both.
+The revisions differ in two register bits and in when ``overdue`` can be set.
+ID is the same in both.
 
 ==================  ==========  ==================================  ======================================
 bit                 reset       base                                revision B
@@ -155,6 +160,10 @@ PROFILE[p] bit 20   0           RW, stored and read back, no        RW, ``reorde
 STATUS bit 3        0           reserved, reads 0, ignores writes   ``backlog``: sticky, W1C, set when the
                                                                     root is due in the cycle after a
                                                                     release transfer
+STATUS bit 1        0           ``overdue``: set while the heap's   also set when ``now`` advances while a
+                                lag is not zero, which needs a      raised head is the root (lag of 1),
+                                release stall                       with ``desc_ready`` low until the edge
+                                                                    after that head's pop
 ID                  0x0D5C0001  0x0D5C0001                          0x0D5C0001
 ==================  ==========  ==================================  ======================================
 
@@ -171,6 +180,8 @@ event                                              bit 3 of a read served after 
 release transfer, root due in the next cycle       the value before the event if served in
                                                    that next cycle, 1 if served later
 release transfer, root not due in the next cycle   unchanged
+release transfer of the last entry (root empty in  unchanged
+the next cycle)
 write with bit 3 at 1, served in cycle W           0, unless the flag was set at the end of W
                                                    or later
 write with bit 3 at 0                              unchanged
@@ -205,7 +216,11 @@ sweep against a packet of the same flow    The packet wins. The sweep leaves tha
 insert against pop                         Slot order as in the specification's *Operation slots*:
                                            they alternate when both wait.
 head and release for one flow together     Cannot happen: a flow has at most one head in the block.
-ring frame during a core reset             Completes at once with status 2.
+ring frame during a core reset             Answered with status 2 at the clk_ring edge after it is
+                                           claimed, as is a frame that was waiting for the core when
+                                           ``rst_core_n`` fell. A frame claimed in the first two
+                                           clk_ring cycles after the reset ends can still get status 2
+                                           (*boryeong-drs specification*, Clocks, resets and modes).
 ring frame during a ring reset             Lost; the ring master must time out and resend.
 counter write against its own increment    The write wins: the counter reads 0 after it.
 seed write against an LFSR advance         The write wins: the draw after it starts from the written seed.
@@ -229,9 +244,12 @@ Reset
 Each reset must be low for at least 200 ns with both clocks running. During
 ``rst_core_n`` and the sweep after it (at most 540 clk_core cycles),
 ``desc_ready`` and ``head_ready`` are low and ``tag_valid`` and ``rel_valid``
-are low. A descriptor, tag, head or release that had not completed its
-transfer when the reset began is lost. During ``rst_ring_n`` the ring ports
-take nothing and send nothing.
+are low. A descriptor, tag, head or release that had not completed its transfer
+when the reset began is lost. During ``rst_ring_n`` the ring ports take nothing
+and send nothing. Either reset clears both halves of the bridge between the
+ring node and the registers. A ring frame met by a core reset is answered with
+status 2 (*Requests that meet*). A CDF write answered this way may already be
+in the table, so the ring master should write it again.
 
 Integration
 -----------
@@ -284,4 +302,11 @@ release times of one flow        never fall from packet to packet  can fall wher
 * With ``reorder`` set, the buffer manager gets heads whose time can lie
   before that of the flow's previous head, and far in the past. The head
   interface is unchanged and the heap raises such a head so that it leaves at
-  once (*boryeong-drs specification*, Metal-only respin).
+  once, as long as ``rel_ready`` is held low for no more than 258,050 ticks
+  (66.1 ms) in all while a packet waits in its queue, counting any delay in
+  returning its head. Beyond that a head can read as future and leave up to
+  100.7 ms late. Without ``reorder`` the base limit of 655,360 ticks
+  (167.8 ms) holds (*boryeong-drs specification*, Metal-only respin).
+* The two flops that revision B adds for ``backlog`` are spare flops outside
+  the scan chains, so scan does not reach them. The eight chains, their order
+  and their lengths are the same in both revisions.

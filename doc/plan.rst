@@ -115,10 +115,11 @@ where T1 - T0 is signed and the division is an arithmetic shift right by 10.
 The result lies between T0 and T1. When the descriptor's profile is disabled
 (profile word bit ``enable`` = 0), the delay is 0.
 
-``PROFILES`` (4 to 8) sets how many profiles exist. With 4, CDF1 is left out,
-profile[2] is ignored, and the ring addresses of profiles 4 to 7 answer with an
-error. With 5 to 7, a descriptor whose profile does not exist is treated as
-disabled and is not counted in CNT_PROFILE.
+``PROFILES`` (4 to 8) sets how many profiles exist. With 4, CDF1 is left out
+and profile[2] is ignored. With 5 to 7, a descriptor whose profile does not
+exist is treated as disabled and is not counted in CNT_PROFILE. With any count
+below 8, the ring addresses of the absent profiles are unmapped (*boryeong-drs
+interface*, Registers).
 
 Jitter
 ~~~~~~
@@ -256,11 +257,13 @@ The due check does not use ``now`` directly. The heap keeps a scheduler time
   ``step = min(total, room)``: ``sched = sched + step``, ``lag = total - step``.
 
 The root is due when ``sched - root_time`` (20-bit, signed) is zero or
-positive. While the root is no more than 2^17 ticks overdue, sched equals now.
-Once it is, sched stops at root + 2^17 and the lag grows. Every later head
-already held is then compared against a time that never leads the root by more
-than 2^17, so it stays due or future as it should (design review R2 and
-second-review case 2).
+positive. ``root_due``, which starts a pop and drives STATUS bit 2 and the
+backlog flag, is high when the root is valid (flow not 0) and due. An empty
+root is never due, whatever its time field holds. While the root is no more
+than 2^17 ticks overdue, sched equals now. Once it is, sched stops at root +
+2^17 and the lag grows. Every later head already held is then compared against
+a time that never leads the root by more than 2^17, so it stays due or future
+as it should (design review R2 and second-review case 2).
 
 While ``lag`` is not zero or the saturation flag is set, ``desc_ready`` is low,
 so no new descriptor can take a time that would wrap past the held ones, and
@@ -275,10 +278,12 @@ Head input
 
 ``head_ready`` is high when the heap's input register is empty, the core is out
 of reset and its sweep, and the heap has room. A head with flow 0 is taken,
-counted and discarded. Any other head whose time is more than 2^17 earlier than
-``sched`` is raised to ``sched - 2^17`` before it enters the heap, so a time
-that the order clamp did not bound (the respin's reorder option) cannot read as
-future.
+counted and discarded. Any other head whose time is earlier than
+``sched - 2^17`` is raised to ``sched - 2^17`` before it enters the heap, so a
+late head leaves at once instead of reading as future. Because the compare is
+the wrap-aware one against ``sched - 2^17``, it catches a head that lies
+between 2^17 + 1 and 2^17 + 2^19 = 655,360 ticks behind ``sched``. A head
+further back reads as later than ``sched - 2^17`` and enters unchanged.
 
 Release
 ~~~~~~~
@@ -327,21 +332,23 @@ clk_ring   50 ns (20 MHz)       west edge                    ring node, ring hal
 
 The clocks are asynchronous. ``rst_core_n`` and ``rst_ring_n`` are asserted
 asynchronously and released through a two-flop synchronizer in their own
-domain. Each is also synchronized into the other domain, and either reset
-clears both halves of the bridge, so request and acknowledge restart low
-together and a reset never looks like a new request.
+domain. Each half of the bridge has its own synchronizer fed by both reset
+pins, so either reset clears both halves, request and acknowledge restart low
+together, and a reset never looks like a new request. The ring node also takes
+``rst_core_n`` through a synchronizer on clk_ring and answers every frame that
+it claims while that copy is low with status 2.
 
 ========================  ===================================================================
 reset                     effect
 ========================  ===================================================================
 ``rst_core_n`` alone      clears the core logic, the registers (to their reset values), the
-                          counters and the core half of the bridge; ``now`` and the SRAM
-                          contents stay; both sweeps run after release; the ring keeps
-                          running and a frame claimed meanwhile completes at once with error
-                          status
-``rst_ring_n`` alone      clears the ring node and the ring half of the bridge, and, through
-                          its synchronized copy, the core half; registers and traffic are
-                          untouched; a frame in the node is lost
+                          counters and both halves of the bridge. ``now`` and the SRAM
+                          contents stay, and both sweeps run after release. The ring node
+                          keeps running. A frame waiting in the bridge when the reset falls
+                          leaves with status 2 at the next clk_ring edge, and so does every
+                          frame claimed while the reset is held.
+``rst_ring_n`` alone      clears the ring node and both halves of the bridge. Registers and
+                          traffic are untouched, and a frame in the node is lost.
 both                      both of the above
 ========================  ===================================================================
 
@@ -351,8 +358,14 @@ synchronizers of both domains and the bridge's handshake, and it is the length
 the testbench applies. After ``rst_core_n`` rises, ``desc_ready`` and
 ``head_ready`` stay low for the reset synchronizer and the 512-cycle sweep (at
 most 540 cycles). After ``rst_ring_n`` rises, the node takes frames again after
-at most three clk_ring cycles. No port accepts a transfer while the logic
-behind it is in reset or in its sweep.
+at most three clk_ring cycles. After ``rst_core_n`` rises, the node's copy of
+it is released at the second clk_ring edge (the third when the rise falls in
+the capture window of the first edge). A frame claimed at the first edge is
+therefore answered with status 2, one claimed at the second edge gets status 2
+or is served, and one claimed at the third edge or later is served. The core
+half of the bridge is out of reset by then, because it is released within three
+clk_core edges. No port accepts a transfer while the logic behind it is in
+reset or in its sweep.
 
 Contents of the buffer manager's queues are not the block's. After a core reset
 the buffer manager must return the head of every non-empty queue again once
@@ -367,9 +380,10 @@ shift    both 50 ns                       ``scan_en`` = 1, ``test_mode`` = 1
 =======  ===============================  ================================
 
 Full scan has eight chains: seven on clk_core and one on clk_ring, so no chain
-crosses a domain. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind
-``drs_clock_gate`` with their test enable on ``test_mode``. In ``test_mode`` the
-reset synchronizers pass the reset pin and the SRAM chip selects are off.
+crosses a domain. The spare flops are left out of them (*Metal-only respin*).
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``drs_clock_gate`` with
+their test enable on ``test_mode``. In ``test_mode`` the reset synchronizers
+pass the reset pin and the SRAM chip selects are off.
 
 Memories
 --------
@@ -465,17 +479,38 @@ North-row gaps are 60.3 um and south-row channels 100.3 um. Each macro keeps a
 10 um halo, and soft blockages fill the north gaps and the lower half of each
 south channel so that the placer leaves them to the pin buses.
 
-Spare-cell clusters (a tie cell, a NAND2, a NOR2, an AND2, an OR2, an
-inverter, a mux and one scan flop each) make up 3% of the final cell area: 175
-clusters and 1,400 cells on a grid of 140 um, with a cluster added beside any
-flop that the grid leaves more than 150 um away. They go in after the scan
-chains are stitched, so they are sized for the growth that the clock tree,
-repair and antenna diodes bring afterwards (a factor of 1.17 on the cell area),
-and each cluster takes the number of gates that comes nearest its share. The
-plan's 200 clusters on 130 um assumed twice the cell area and came to 3.7%.
-Their flops are clocked by clk_core's tree and their inputs are tied. The flow
-writes the map of every spare cell (cluster, instance, cell, place) from the
-routed database, and it is handed off with the views.
+Spare-cell clusters sit on a grid of 140 um, with a cluster added beside any
+flop that the grid leaves more than 150 um away. Each cluster contains the
+cells below, at the kit's smallest sizes.
+
+======================================  =====  ==========
+cell                                    count  area (um2)
+======================================  =====  ==========
+conb_1 (tie), nand2_1, nor2_1, inv_1    4      3.75 each
+and2_1, or2_1                           2      6.26 each
+mux2_1                                  1      11.26
+sdfxtp_1 (scan flop)                    1      26.28
+cluster                                 8      65.06
+======================================  =====  ==========
+
+The clusters go in after the scan chains are stitched, when the cells take
+about 311,000 um2. They are sized for the growth that the clock tree, repair,
+hold buffers and antenna diodes bring afterwards (a factor of 1.17), and each
+cluster takes the number of two-input gates that comes nearest its share,
+which is four. In the routed base (run r05) that gives 175 clusters and 1,400
+cells, 11,386 um2 or 3.13% of the final cell area of 363,866 um2, and every
+flop lies within 107.9 um of a cluster. The final area is larger than
+277,900 x 1.17 (325,100 um2), because repair had already taken the cells past
+the synthesized estimate before the spares went in, and the clock tree, hold
+buffers and diodes added the rest.
+
+The spare flops' CLK pins are on the ungated clk_core tree. The flow connects
+them to the clk_core net before the tree is built, and in the routed netlist
+of run r05 each of the 175 reaches the clk_core pin through clock buffers only,
+behind no clock gate. Their other inputs (D, SCD and SCE) are tied low, so they
+are on no scan chain. The flow writes the map of every spare cell (cluster,
+instance, cell, place) from the routed database, and it is handed off with the
+views.
 
 Metal-only respin
 -----------------
@@ -485,17 +520,34 @@ that are already in the layout and adds, moves or resizes no cell, so every
 layer from diffusion through li1 stays as in the base. It carries two changes:
 the per-profile reorder bit, which forces the clamp select in the flow-state
 loop to pass the unclamped time, and a sticky backlog flag in bit 3 of the
-status register. The ports and their timing are unchanged. Every other
-register behaves as in the base, except that CNT_ORDER_CLAMP does not count a
-packet that bypasses the clamp. ID reads 0x0D5C0001 in both revisions. We keep it on purpose,
-because the respin changes no port and no base register, and software that
-needs the revision takes it from the chip's stepping.
+status register. The ports and their timing are unchanged. Every other register
+behaves as in the base, with two exceptions. CNT_ORDER_CLAMP does not count a
+packet that bypasses the clamp, and ``overdue`` can be set in normal traffic
+when ``now`` advances while a raised head is the root (*Reorder*). ID gives the
+block's identity only and reads 0x0D5C0001 in both revisions, because the
+respin changes no port and no base register. Software that needs the revision
+takes it from the chip's stepping.
 
 The base design brings ``root_due``, the release handshake and the clamp select
 near spare clusters, and keeps at least 1 ns of setup slack on the clamp select.
-A spare flop has no reset pin and is clocked by clk_core's tree, so any new
-state that a core reset clears is cleared as data, at every clk_core edge while
-the synchronized core reset is asserted.
+The reorder bit needs an 8:1 mux on the packet's profile ahead of that select.
+In the routed base (run r05) the eight bit-20 flops of the profile words are
+placed at x = 1,018 to 1,089 um, y = 492 to 620 um, beside the jitter unit's
+held profile flops (``previous_profile``, x = 1,145 to 1,148 um) that select
+among them. The clamp select flop ``u_jitter.order_clamp`` is at x = 1,821.6,
+y = 677.3 um, about 0.75 mm east of them. The mux is built from the spare
+clusters beside the bit-20 flops, so only its output runs the 0.75 mm to the
+select. The slack of that path is given by the revision B sign-off.
+
+A spare flop has no reset pin and is clocked by the ungated clk_core tree
+(*Sizes*), so any new state that a core reset clears is cleared as data, at
+every clk_core edge while the synchronized core reset is asserted. Revision B
+uses two spare flops, the backlog flag and the flop that remembers a release
+transfer. They stay outside the scan chains, with SCE and SCD still tied low,
+and are the block's only unscanned flops. Putting them in a chain would mean
+re-stitching it in metal through the scan-in and scan-out of neighbouring chain
+flops, which changes the base chains' order and the chain lengths that the
+scan shift check expects.
 
 Reorder
 ~~~~~~~
@@ -530,10 +582,9 @@ C (profile 0, t = 200). B leaves the clamp at 100 and C at 200, and neither is
 counted.
 
 Because t' is no longer bounded below by L, a head can come back to the heap
-long after its time, further back than half the wrap. The heap still raises
-every head that is more than 2^17 ticks earlier than ``sched`` to
-``sched - 2^17`` before it enters (*Head input*), so such a head stays due.
-Second-review case 6, with jitter 0 unless given:
+long after its time. The raise at the head input (*Head input*) makes such a
+head due at once as long as it lies no more than 655,360 ticks behind
+``sched``. Second-review case 6, with jitter 0 unless given:
 
 #. P1 of flow 5 (profile with reorder 1) arrives at tick 0 with a delay of
    262,144, so t' = 262,144 and L = 262,144.
@@ -552,6 +603,41 @@ Without the raise, Q - 10 = 525,234 exceeds 2^19, so 10 would read as 523,342
 ticks after Q. P2 would sort behind Q and could not leave before it, at least
 263,100 ticks (67 ms) late.
 
+A raised head enters at ``sched - 2^17`` of the cycle in which it was taken,
+so while it is the root ``room`` is 0. If ``now`` advances while the raised
+head is the root, ``step`` is 0 and ``lag`` becomes 1 (one more for each
+further tick). ``overdue`` is then set, and ``desc_ready`` is low from the
+edge after the advance until the edge after the head's pop. With the release
+register empty the head is the root for two cycles and ``desc_ready`` is low
+for one or two, which can hold back one descriptor by a slot. At one tick per
+20 cycles about one raised head in ten does this. In the base a head is raised
+only after a stall, so only revision B sets ``overdue`` in normal traffic, and
+there it does not by itself show a stall. In case 6, P2 sets it if ``now``
+moves on while P2 is the root.
+
+The raise also sets how long ``rel_ready`` may be held low. Without a stall a
+head comes back at most 2^18 + 2^17 + 2 x 2047 = 397,310 ticks behind
+``sched``. The packet before it can be due up to 2^18 + 2047 ticks after the
+``now`` at which the head's own packet was taken, and the head's time can lie
+up to 2^17 + 2047 ticks before that ``now`` (the age clamp and a negative
+jitter). While ``rel_ready`` is held low and ``sched`` follows ``now``, every
+tick of the stall adds one. With reorder in use, the longest release stall for
+which every returned head is still raised is therefore::
+
+    655,360 - 397,310 = 258,050 ticks (66.1 ms)
+
+Stalls that one queued packet waits through add up, and so does any delay of
+the buffer manager in returning a head. A head further back than 655,360 ticks
+enters unraised and reads as future, so it leaves up to 393,215 ticks
+(100.7 ms) late. The limit is for the worst pair of packets. In case 6 with
+``rel_ready`` held low until tick 562,144 (300,144 ticks), P2 comes back
+562,134 ticks behind ``sched`` and is still raised.
+
+Without reorder the base bound holds. The order clamp keeps each head at or
+after its flow's previous release time, which was due when that packet was
+popped, so a head lies behind ``sched`` by no more than the stalls it waited
+through, and stalls of up to 655,360 ticks (167.8 ms) keep every head raised.
+
 Backlog flag
 ~~~~~~~~~~~~
 
@@ -561,10 +647,11 @@ transfer edge (``rel_valid`` and ``rel_ready`` high). If ``root_due`` is high
 in that cycle, the flag is set at the edge that ends it. The root in that cycle
 is the one registered at the transfer edge, so a head inserted at that edge
 counts. It is never the entry just released, because the pop that loaded the
-release register put the next entry into the root at the same edge (or left
-the root empty when the heap held one entry), and ``rel_valid`` is low until
-that edge. A head returned for the released flow is taken at a later edge, so
-it cannot reach the root in the sampled cycle.
+release register put the next entry into the root at the same edge (or left the
+root empty when the heap held one entry), and ``rel_valid`` is low until that
+edge. An empty root is not due, so the release of the last entry leaves the
+flag as it is. A head returned for the released flow is taken at a later edge,
+so it cannot reach the root in the sampled cycle.
 
 The flag is sticky. A ring write of STATUS with bit 3 at 1 clears it, and a
 write with bit 3 at 0 leaves it. When a set and a clearing write fall in the
