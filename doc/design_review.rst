@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could
-show. A second review of the plan added six more cases, and the revision B
-plan had a review of its own. The tables keep each
+show. A second review of the plan added six more cases, the revision B
+plan had a review of its own, and the closure of the base added what its
+path reports showed. The tables keep each
 failing case, its severity, the fix (or why there is none) and the test or run
 that covers it. Runs of the testbench are named by their plusargs
 (``+test=NAME``).
@@ -215,3 +216,36 @@ backlog    back-to-back releases, a release after a long stall, an insert at the
            alone, the sweep after a core reset, and the reset values of both new
            bits
 =========  ======================================================================
+
+Closure of the base
+-------------------
+
+The worst path of each class, the respin touch points and the SRAM read margin
+were measured on the routed base of run r06 (``make report-paths``). These
+findings came out of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - low
+     - The sign-off's setup figure (+0.400 ns) is level 4's compare and select, from level 6's stage register through level 5's pending write and level 4's bypass into the 20-bit compare and level 5's address match, 10.9 ns of cells. The plan expected the SRAM stages to bind. Level 4 is the one flop level whose children come through a write register, and it compares the bypassed entry in series.
+     - None needed, since setup is met. The half-cycle SRAM paths follow at +0.511 ns (L7 read) and +0.666 ns (L9 address). The README had marked +0.400 ns as resting on the SRAM view, which this path does not, and now says so.
+     - run r06, ``make report-paths``
+   * - C2
+     - low
+     - The SRAM read margin was only called unknown. As a figure, the reads tolerate a view clock-to-output of 0.87 ns (L7) to 4.0 ns (CDF0), and the older 32x256 macro's 100 C view gives 5.9 to 7.8 ns.
+     - The margin table is in the specification (Memories) and the integration notes, as an estimate. No installed view of the macros used here is hot, so it stays an estimate.
+     - run r06, ``make report-paths``
+   * - C3
+     - low
+     - The clamp select has +6.633 ns of setup slack at ss, against the 1 ns the respin needs, but ``root_due``, which the backlog flag taps, has only +1.164 ns, because it also feeds the pop decision and the root's vacancy count.
+     - None in the base. The revision B patch must load ``root_due`` lightly, and its sign-off times that path.
+     - run r06, revision B sign-off
+

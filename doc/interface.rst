@@ -275,6 +275,46 @@ Integration
   read it on the routed block, with the port budgets counted from the mean
   clock arrival.
 
+Clock insertion and SRAM margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock check reads both trees of the routed block at each corner and
+mode (run r06). Insertion is the late arrival of the rising edge at each
+flop's clock pin, counted from the block's clock pin, and skew is the spread
+of those arrivals. The two modes give the same trees, since ``test_mode`` only
+opens the clock gates.
+
+========  =============  =====  =====  =====  =====  ================
+clock     corner         min    mean   max    skew   SRAM clock pins
+                         (ns)   (ns)   (ns)   (ns)   from the mean (ns)
+========  =============  =====  =====  =====  =====  ================
+clk_core  ss_100C_1v60   4.087  4.252  4.480  0.393  -0.226 to +0.103
+clk_core  tt_025C_1v80   2.249  2.336  2.465  0.215  -0.115 to +0.056
+clk_core  ff_n40C_1v95   1.486  1.544  1.626  0.141  -0.071 to +0.037
+clk_ring  ss_100C_1v60   1.490  1.542  1.566  0.076
+clk_ring  tt_025C_1v80   0.783  0.835  0.854  0.071
+clk_ring  ff_n40C_1v95   0.513  0.555  0.567  0.054
+========  =============  =====  =====  =====  =====  ================
+
+clk_core reaches 6,010 flops and clk_ring 116. The port budgets count from the
+mean clock arrival at the block's registers (taken midway between early and
+late: clk_core 4.13, 2.29 and 1.51 ns and clk_ring 1.47, 0.80 and 0.53 ns at
+ss, tt and ff), not from the clock pin. The chip's tree must therefore treat
+each clock pin as a sink with that insertion already inside and reach it that
+much earlier than the parser's and the buffer manager's registers, at every
+corner. Otherwise the outputs lose the difference from their 5.1 to 5.8 ns
+budgets, and the inputs need it as extra hold margin. The ring's 25 ns budgets
+leave clk_ring's 1.47 ns far inside.
+
+Every slack that starts at an SRAM's read data rests on the macros' typical
+view with a 10% derate. The largest read clock-to-output that the block
+tolerates at ss is 0.87 ns (L7) to 4.0 ns (CDF0), against 0.34 to 0.53 ns in
+the typical views and 0.65 ns at most in the older 32x256 macro's slow view.
+Only that older macro's 100 C view (5.9 to 7.8 ns) would miss, on every read
+(*boryeong-drs specification*, Memories). A chip that runs the block hot must
+budget for a read clock-to-output far above the typical one. This is an
+estimate, not a sign-off figure.
+
 Revisions
 ~~~~~~~~~
 

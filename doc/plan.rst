@@ -405,6 +405,51 @@ derates it by 10%. The kit's only hot view of a similar macro (the older
 half cycle, so every slack that ends at or starts from an SRAM pin is an
 estimate.
 
+The read margin can still be put as a figure. For each macro, the largest
+clock-to-output that a timing view may give and still meet setup at
+ss_100C_1v60 is the derated clock-to-output in use, plus the worst setup slack
+of the paths from its read data, divided by the 1.1 derate. The table gives it
+from the routed block (run r06, ``make report-paths``). It is an estimate and
+never a sign-off figure.
+
+======  ===================================  ========  ========  ==========
+macro   worst path from the read data        c2q now   slack     largest
+                                             (ns)      (ns)      c2q in a
+                                                                 view (ns)
+======  ===================================  ========  ========  ==========
+CDF0    ring read data                       0.464     +3.943    4.006
+CDF1    ring read data                       0.451     +3.559    3.645
+FS0     ring read data                       0.524     +2.737    2.964
+FS1     ring read data                       0.449     +1.853    2.093
+L6      L7 address                           0.468     +0.741    1.099
+L7      level 6 stage, address match         0.443     +0.511    0.867
+L8      L9 address                           0.424     +0.666    0.991
+L9      leaf stage, node index               0.479     +0.919    1.271
+======  ===================================  ========  ========  ==========
+
+Against it, the clock-to-output of every SRAM timing view that the kit
+installs, over its load table:
+
+==========================================  ===============  ===================
+view                                        c2q (ns)         meets every read
+==========================================  ===============  ===================
+32x256 macro used here, typical 25 C        0.339 to 0.484   yes
+32x512 macro used here, typical 25 C        0.383 to 0.529   yes
+8x1024 macro (not used), typical 25 C       0.363 to 0.508   yes
+older 32x256 macro, typical 25 C            0.449 to 0.595   yes
+older 32x256 macro, slow 25 C               0.494 to 0.654   yes
+older 32x256 macro, fast 25 C               0.404 to 0.535   yes
+older 32x256 macro, 1.7 V 25 C              0.476 to 0.630   yes
+older 32x256 macro, 1.9 V 25 C              0.426 to 0.563   yes
+older 32x256 macro, typical 0 C             0.343 to 0.455   yes
+older 32x256 macro, typical 100 C           5.919 to 7.834   no, on every read
+==========================================  ===============  ===================
+
+The tightest read is L7's into level 6, which allows 0.87 ns. Only the hot
+view misses, and no installed view says how the two macros used here behave at
+100 C. The older macro's views also have their own setup times and output
+slews, which the estimate leaves at the typical view's.
+
 Floorplan
 ---------
 

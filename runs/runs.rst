@@ -17,9 +17,12 @@ r02    9a1a787                   signoff   +0.523    0.000     +0.045    0      
 r03    cf0e5c1                   signoff   +0.391    0.000     +0.072    0          1      365,312      r03_signoff
 r04    1f91c20                   signoff   +0.401    0.000     +0.087    0          0      363,556      r04_signoff
 r05    ecc4b3b                   signoff   +0.400    0.000     +0.101    0          0      363,866      r05_signoff
+r06    d2c4a08                   signoff   +0.400    0.000     +0.101    0          0      363,866      r06_signoff
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
 marker, both pending then), r04 ``SIGNOFF FAIL`` (two pins 8 and 9 ps over the
-slew limit at ss), r05 ``SIGNOFF PASS``. Each record holds the excerpts of its
+slew limit at ss), r05 and r06 ``SIGNOFF PASS``. r06 adds the outline goal and
+the worst path of each class, the respin touch points and the SRAM read
+margin; its layout and figures equal r05's. Each record holds the excerpts of its
 reports and the layout picture.
