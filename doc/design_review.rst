@@ -161,12 +161,12 @@ run r05, and each fix is in the documents. No base RTL changed.
      - medium
      - Second-review case 6 with ``rel_ready`` held low from tick 262,000 to 562,144. Read as ending 2^19 behind ``sched``, the raise misses P2 (562,134 behind), which then leaves 124 ms late. A reorder head can come back 397,310 ticks behind without a stall, so a stall of 126,978 ticks would be enough.
      - Documented limit. The raise compares against ``sched - 2^17`` and so reaches 655,360 ticks behind ``sched``, and the case's P2 (562,134 behind) is raised. With reorder in use every head is raised for stalls of up to 655,360 - 397,310 = 258,050 ticks (66.1 ms). Without reorder the base bound of 655,360 ticks holds.
-     - pending: ``test=reorder_case6``
+     - ``test=reorder_stall`` (a stall inside the window releases P2 at once; one to 700,000, beyond it, leaves P2 waiting as future, as stated)
    * - B3
      - low
      - Case 6 as written. P2 enters at ``sched - 2^17``, so ``room`` is 0 while it is the root. If ``now`` advances then, ``lag`` becomes 1, ``overdue`` is set and ``desc_ready`` drops until the pop, now in normal traffic.
      - The effect on ``overdue`` and ``desc_ready`` is listed with revision B's differences. No RTL change.
-     - ``test=reorder_case6``
+     - ``test=reorder`` (case 6, ``overdue`` set, ``backlog`` clear)
    * - B4
      - low
      - The heap holds one entry (flow 7, time 100) with ``sched`` at 200, and it is released. If ``root_due`` did not need a valid root, the empty root (time 0) would read as due and set ``backlog``.
@@ -191,7 +191,7 @@ run r05, and each fix is in the documents. No base RTL changed.
      - low
      - With ``PROFILES`` at 6, a ring write of 0x00100000 to PROFILE[6] and a read of it or of CNT_PROFILE[6] have no stated status or data.
      - Stated from the base RTL. The PROFILE, CNT_PROFILE and CDF addresses of every absent profile are unmapped (status 2, data 0, nothing stored) for any count below 8.
-     - pending: ``test=ring`` with ``PROFILES`` at 6
+     - not covered: the testbench builds the block with ``PROFILES`` at 8 only
    * - B9
      - low
      - The ``backlog`` flop and the flop that remembers the transfer are spare flops. On a branch behind a clock gate they could miss a clear or a set, and inserted after stitching they stay outside the chains.
