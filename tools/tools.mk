@@ -6,7 +6,8 @@ SIM_THREADS ?= 2
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 SIM = poppy sim --threads $(SIM_THREADS)
-EQUIV = python3 tools/eqcheck.py --threads $(THREADS)
+EQUIV_SCRIPT = tools/eqcheck.py
+EQUIV = python3 $(EQUIV_SCRIPT) --threads $(THREADS)
 
 # The versions go into every stage's stamp, so a new tool rebuilds what it made.
 TOOL_NAMES = gatesyn laypnr poppy eqcheck
