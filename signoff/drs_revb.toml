@@ -1,0 +1,83 @@
+include = "signoff/drs.limits.toml"
+design = "build/revb/design.json"
+
+[files]
+synth = "build/revb/synth/synth.v"
+def = "build/revb/final.def"
+gds = "build/revb/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/drs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drs_shift.sdc"]
+
+# SRAMs, with run-time copies of their LEFs that give each input pin a gate area for the antenna rule
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The kit's SRAM view limits the address and mask pins to 0.04 ns, which no cell meets at ss. They are held to the SDC's limit of 0.75 ns instead, and a buffer drives each pin from beside it."
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bridge.request", "u_ring.u_bridge.acknowledge"]
+reason = "the register bridge's four-phase handshake, each level through a drs_sync on the far side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.held_write", "u_ring.u_bridge.held_address", "u_ring.u_bridge.held_data", "u_ring.u_bridge.answer_data", "u_ring.u_bridge.answer_error"]
+reason = "words that the bridge holds while its request or acknowledge is high, copied on the synchronized level"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched into eight chains after global placement. The RTL ties scan_out low."
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# metal-only respin on the spare cells of the signed-off base layout
+[frozen]
+start = "build/drs/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "ports"]
+# met5 and the vias up to it carry only the chip grid, which no rerouted net may touch
+layers = ["via4", "met5"]
+
+# the respin's own goals
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
