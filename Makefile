@@ -243,6 +243,9 @@ ci:
 	@failed=""; passed=0; \
 	if signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/drs.ci -j $(THREADS); \
 		then passed=$$((passed + 1)); else failed="$$failed bench"; fi; \
+	if $(MAKE) revb-src && signoff run signoff/drs_revb.toml --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/drs_revb.ci -j $(THREADS); \
+		then passed=$$((passed + 1)); else failed="$$failed revb-bench"; fi; \
 	if $(MAKE) ci-flow; then \
 		passed=$$((passed + 1)); \
 		for step in equiv early check-floorplan; do \
@@ -297,6 +300,6 @@ signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 include $(sort $(wildcard mk/*.mk))
 
 clean:
-	rm -rf $(OUT) $(KIT) $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs.early
+	rm -rf $(OUT) $(KIT) $(BUILD)/revb $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs_revb.ci $(BUILD)/signoff/drs.early
 
 FORCE:
