@@ -197,6 +197,11 @@ run r05, and each fix is in the documents. No base RTL changed.
      - The ``backlog`` flop and the flop that remembers the transfer are spare flops. On a branch behind a clock gate they could miss a clear or a set, and inserted after stitching they stay outside the chains.
      - In the routed netlist of run r05 every spare flop's CLK reaches the clk_core pin through clock buffers only. The used spare flops stay unscanned (SCE and SCD tied) and are listed as such, because a chain would have to be re-stitched in metal, which changes the base chains' order and the scan shift check's lengths.
      - routed netlist (run r05), scan shift check
+   * - B10
+     - medium
+     - Found by timing the first revision B layout at ss. With the reorder bit selected from the live words in the write-back cycle itself, the 8:1 mux of spare mux2 cells spreads over about 400 um (one mux2 a cluster) and its output crosses about 650 um to the clamp select in the same cycle: setup missed by 0.43 ns and slew reached 1.29 ns on the router's extraction.
+     - The bit is sampled in cycle 6, the cycle before write-back, into a spare flop without reset or enable beside the clamp select, so the mux and the long wire have a cycle of their own. The specification and the requests-that-meet row say cycle 6.
+     - revision B sign-off, ``test=reorder``
 
 The cases below were worked as well and showed no fault.
 

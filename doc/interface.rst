@@ -201,7 +201,7 @@ ring write to CDF against a lookup         A lookup owns both CDF ports in its c
                                            new entry; the order is free.
 ring write to PROFILE against a packet     A packet uses ``rho``, ``span`` and ``enable`` as the word
                                            stands in its lookup cycle, and in revision B ``reorder``
-                                           as it stands in its write-back cycle, six cycles later. A
+                                           as it stands in cycle 6, the cycle before write-back. A
                                            write served in between gives the packet the old fields
                                            and the new ``reorder``. The order within either cycle is
                                            free.

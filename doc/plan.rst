@@ -602,9 +602,11 @@ down the path, a packet reads ``rho``, ``span`` and ``enable`` from its profile
 word in cycle 1 (the lookup cycle) and writes its flow-state word back in cycle
 7 (the write-back cycle). Its tagged descriptor can be valid from cycle 8.
 
-In the write-back cycle the jitter unit reads bit 20 of PROFILE[p] as the word
-stands in that cycle, where p is the profile that the packet's lookup used.
-When the bit is 1:
+The jitter unit samples bit 20 of PROFILE[p] as the word stands in cycle 6,
+the cycle before write-back, where p is the profile that the packet's lookup
+used, and the sample acts in the write-back cycle. The sample is a flop of its
+own, so the bit crosses from the registers to the clamp select in a cycle of
+its own. When the bit is 1:
 
 * t' = t, whether or not t is earlier than L,
 * the flow-state word is written back as ``{n_new, t}``, so L can move back,

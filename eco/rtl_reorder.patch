@@ -8,26 +8,30 @@
  
    input  logic        seed_write,
    input  logic [31:0] seed_data,
-@@ -342,9 +343,15 @@
+@@ -342,9 +343,19 @@
      order_clamp       <= order_difference[19];
    end
  
 -  // The respin gates this select with the profile's reorder bit, so the
 -  // select stays a lone flop with slack to spare.
 -  assign release_time = order_clamp ? last_release : release_unclamped;
-+  // The reorder bit comes from the live profile word in the write-back
-+  // cycle, not from the lookup, so that no flop is added. A profile write
-+  // between the two reaches this bit first.
++  // The reorder bit is sampled from the live profile word in the cycle
++  // before write-back, into a flop without reset or enable. The respin takes
++  // that flop from a spare, so the bit crosses the band in a cycle of its own
++  // and reaches the clamp select from one flop.
 +  logic reorder;
 +  logic clamp_select;
 +
-+  assign reorder      = profile_reorder[previous_profile];
++  always_ff @(posedge clk) begin
++    reorder <= profile_reorder[previous_profile];
++  end
++
 +  assign clamp_select = order_clamp & !reorder;
 +  assign release_time = clamp_select ? last_release : release_unclamped;
  
    // tagged output
    drs_tag_buffer u_tag (
-@@ -369,7 +376,7 @@
+@@ -369,7 +380,7 @@
        count_profile       <= 1'b0;
        count_profile_index <= '0;
      end else begin
