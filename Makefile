@@ -8,7 +8,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all kit synth floorplan place ci-flow equiv equiv-synth equiv-flow early check-floorplan \
-	picture ci clean cts route gds views signoff check-spares check-clocks scan-shift reset-x own-checks FORCE
+	picture ci clean cts route gds views signoff signoff-revb check-spares check-clocks scan-shift reset-x own-checks FORCE
 
 BUILD ?= build
 OUT := $(BUILD)/drs
@@ -289,11 +289,19 @@ check-clocks: $(VIEW_FILES)
 
 own-checks: check-floorplan check-spares check-clocks scan-shift reset-x
 
-# whole sign-off, then the own checks
+# whole sign-off of the base, then its own checks, then the same for revision B with its proofs and XOR
 signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	@status=0; \
 	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-revb || status=1; \
+	echo "signoff: base and revision B $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+signoff-revb: revb-route revb-gds revb-views
+	@status=0; \
+	signoff run signoff/drs_revb.toml --out $(BUILD)/signoff/drs_revb -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for step in revb-check revb-equiv revb-xor revb-own-checks; do $(MAKE) $$step || status=1; done; \
 	exit $$status
 
 # revision B and the reports have makefiles of their own

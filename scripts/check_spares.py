@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Spare-cell share and reach on a placed or routed DEF
 import argparse
+import csv
 import math
 import re
 import sys
@@ -18,7 +19,16 @@ PHYSICAL = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)")
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
 
 
-def check(def_path, settings_path):
+def read_spare_map(path):
+    with open(path, newline="") as channel:
+        rows = list(csv.DictReader(channel))
+    missing = {"cluster", "instance", "master", "used"} - set(rows[0] if rows else {})
+    if missing:
+        raise Unreadable(f"{path} has no column {' '.join(sorted(missing))}")
+    return {row["instance"]: row for row in rows}
+
+
+def check(def_path, settings_path, spare_map_path=None):
     values = read_settings(settings_path)
     prefix = setting(values, "spare_prefix")
     masters = {}
@@ -33,9 +43,25 @@ def check(def_path, settings_path):
     components = design["components"]
     print(f"read: DEF {def_path}: {len(components)} components")
 
+    # Spares in use count as logic, and a used spare flop as a flop
+    used = set()
+    if spare_map_path is not None:
+        spare_map = read_spare_map(spare_map_path)
+        spares = {name for name in components if re.match(rf"{re.escape(prefix)}\d+_", name)}
+        if spares != spare_map.keys():
+            stray = sorted(spares ^ spare_map.keys())
+            raise Unreadable(f"{len(stray)} spare cells are in only one of the DEF and {spare_map_path}, such as {stray[0]}")
+        changed = [name for name, row in spare_map.items() if row["master"] != components[name]["master"]]
+        if changed:
+            name = changed[0]
+            raise Unreadable(f"{name} is {components[name]['master']} in the DEF, {spare_map[name]['master']} in the map")
+        used = {name for name, row in spare_map.items() if (row["used"] or "").strip()}
+        print(f"read: spare map {spare_map_path}: {len(spare_map)} cells, {len(used)} in use")
+
     cell_area = 0.0
     spare_area = 0.0
     clusters = {}
+    spare_flops = []
     flops = []
     for name, component in components.items():
         master = masters.get(component["master"])
@@ -49,45 +75,61 @@ def check(def_path, settings_path):
         centre = (component["x"] + master["width"] / 2, component["y"] + master["height"] / 2)
         cell_area += area
         match = re.match(rf"{re.escape(prefix)}(\d+)_", name)
-        if match:
+        if match and name not in used:
             spare_area += area
             clusters.setdefault(match.group(1), []).append(centre)
+            if FLOP.match(component["master"]):
+                spare_flops.append(centre)
         elif FLOP.match(component["master"]):
             flops.append((name, centre))
 
-    if not clusters:
+    if not clusters and not used:
         raise Unreadable(f"no spare cells named {prefix}* in the DEF")
     if not flops:
         raise Unreadable("no flops in the DEF")
 
+    # A partly used cluster stands at the centre of the cells it has left.
     points = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
               for cells in clusters.values()]
-    worst_name, worst = "", 0.0
-    for name, (x, y) in flops:
-        distance = min(math.hypot(x - px, y - py) for px, py in points)
-        if distance > worst:
-            worst_name, worst = name, distance
+    worst_name, worst = farthest(flops, points)
 
     share = spare_area / cell_area
     failed = False
     share_ok = abs(share - SHARE_TARGET) <= SHARE_TOLERANCE
-    print(f"{'PASS' if share_ok else 'FAIL'} share: {len(clusters)} clusters, {spare_area:.0f} of "
+    left = "" if spare_map_path is None else f", {len(used)} cells in use"
+    print(f"{'PASS' if share_ok else 'FAIL'} share: {len(clusters)} clusters{left}, {spare_area:.0f} of "
           f"{cell_area:.0f} um2 of cells, {100 * share:.2f}% (target 3.0 +/- 0.3)")
     failed |= not share_ok
     reach_ok = worst <= REACH_UM
     print(f"{'PASS' if reach_ok else 'FAIL'} reach: {len(flops)} flops, farthest {worst:.1f} um "
           f"from a cluster ({worst_name}), limit {REACH_UM:.0f} um")
     failed |= not reach_ok
+
+    # A cluster has a single spare flop, and using one leaves its neighbours' flops beyond the
+    # limit from some flops, so the reach of the spare flops left is given but not judged.
+    if spare_map_path is not None:
+        name, distance = farthest(flops, spare_flops)
+        print(f"note: {len(spare_flops)} spare flops unused, farthest flop {distance:.1f} um from one ({name})")
     return failed
+
+
+def farthest(flops, points):
+    worst_name, worst = "", 0.0
+    for name, (x, y) in flops:
+        distance = min((math.hypot(x - px, y - py) for px, py in points), default=math.inf)
+        if distance > worst:
+            worst_name, worst = name, distance
+    return worst_name, worst
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", type=Path)
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+    parser.add_argument("--spare-map", type=Path, help="spare map with a used column; only the unused spares count")
     args = parser.parse_args()
     try:
-        failed = check(args.def_path, args.settings)
+        failed = check(args.def_path, args.settings, args.spare_map)
     except (Unreadable, OSError, KeyError) as error:
         print(f"FAIL unreadable: {error}")
         return 1
