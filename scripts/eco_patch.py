@@ -1139,60 +1139,87 @@ class Patcher:
         self.pin_patches.append(point)
 
     def difference_patch(self, name, source):
-        """A new D of the form old D or v, or old D and v, with v a net of the patched netlist,
-        where that is smaller than the patched D rebuilt whole. Returns whether one was made."""
+        """A new D of the form (old D and not h) or g, where g is 1 where only the patched D is and
+        h where only the old D is. Each is fitted on a few nets with an image, with don't-cares
+        where it may take either value, and is left to the mapping. Returns whether one was made."""
         base_cell = self.base.netlist.cells[name]
         old = base_cell.pins["D"]
         old_signature = self.values.get(old)
         wanted = self.patched_values.get(source)
         if old_signature is None or wanted is None or old.startswith("1'b"):
             return False
-        whole = len(self.cone(source)[0])
-        cells = self.patched.netlist.cells
-        fanin = set()
-        stack = [source]
-        while stack:
-            net = stack.pop()
-            if net in fanin or net is None:
+        mask = self.mask
+        candidates = self.difference_candidates(source, old)
+        parts = {}
+        for role, on, off in (("g", wanted & ~old_signature & mask, mask ^ wanted),
+                              ("h", old_signature & ~wanted & mask, old_signature & wanted)):
+            if not on:
                 continue
-            fanin.add(net)
-            driver = self.patched.driver.get(net)
-            if driver and driver[0] != "=" and cells[driver[0]].type.kind == "comb":
-                stack.extend(cells[driver[0]].pins.get(pin) for pin in cells[driver[0]].type.inputs)
-        best = None
-        for net in fanin:
-            signature = self.patched_values.get(net)
-            if signature is None or net == source:
-                continue
-            for gate, inverted in (("or2", False), ("or2", True), ("and2", False), ("and2", True)):
-                operand = signature ^ (self.mask if inverted else 0)
-                result = (old_signature | operand) if gate == "or2" else (old_signature & operand)
-                if result != wanted:
-                    continue
-                image = self.image(net)
-                cost = 1 if image and image[1] == inverted else len(self.cone(net)[0]) + 1 + int(inverted)
-                if best is None or cost < best[0]:
-                    best = (cost, net, gate, inverted)
-        if best is None or best[0] >= whole:
-            return False
-        cost, net, gate, inverted = best
-        image = self.image(net)
-        if image and image[1] == inverted:
-            operand = image[0]
-        else:
-            operand = self.new_output(net, inverted)
-        stem = re.sub(r"[^\w.]", "_", name).strip("_")
+            support = separate(on, off, [signature for _, signature in candidates])
+            if support is None:
+                self.log(f"difference patch: no small support separates {role} of {name}")
+                return False
+            cubes, unseen = cover(on, off, [candidates[index][1] for index in support], mask)
+            parts[role] = ([candidates[index][0] for index in support], cubes)
+            self.log(f"difference patch: {role} of {name} on {', '.join(candidates[index][0] for index in support)}, "
+                     f"{len(cubes)} cubes, {unseen} of {1 << len(support)} input values never simulated")
+        inputs = [old]
+        names = {}
+
+        def sum_of_products(role):
+            nets, cubes = parts[role]
+            products = []
+            for cube in cubes:
+                literals = []
+                for position, polarity in cube:
+                    net = nets[position]
+                    if net not in names:
+                        names[net] = f"x{len(inputs)}"
+                        inputs.append(net)
+                    literals.append(("" if polarity else "~") + names[net])
+                products.append("(" + " & ".join(literals) + ")" if literals else "1'b1")
+            return "(" + " | ".join(products) + ")"
+
+        expression = "x0"
+        if "h" in parts:
+            expression = f"(x0 & ~{sum_of_products('h')})"
+        if "g" in parts:
+            expression = f"({expression} | {sum_of_products('g')})"
+        stem = re.sub(r"[^\w.]", "_", name.split("$")[0]).strip("_")
         output = f"eco_{stem}_d"
-        self.extra_gates.append({"type": f"sky130_fd_sc_hd__{gate}_1", "inputs": {"A": old, "B": operand},
-                                 "pin": "X", "output": output})
+        self.functions.append({"output": output, "inputs": inputs, "expression": expression})
         self.driven[output] = wanted
         self.move(name, "D", output)
-        self.log(f"difference patch: {name}/D moves to {old} {gate} {'not ' if inverted else ''}{net}, "
-                 f"{cost} gates for {whole} rebuilt whole")
+        self.log(f"difference patch: {name}/D moves to {expression} over {', '.join(inputs)}")
         return True
+
+    def difference_candidates(self, source, old):
+        """Nets of the patched D's fan-in that have a plain image, as (image, signature)."""
+        cells = self.patched.netlist.cells
+        found = {}
+        stack = [source]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            image = self.image(net)
+            if image is not None and not image[0].startswith("1'b") and image[0] != old:
+                signature = self.patched_values[net] ^ (self.mask if image[1] else 0)
+                found.setdefault(image[0], signature)
+            driver = self.patched.driver.get(net)
+            if driver is None:
+                continue
+            if driver[0] == "=":
+                stack.append(driver[1])
+            elif cells[driver[0]].type.kind == "comb":
+                stack.extend(cells[driver[0]].pins.get(pin) for pin in cells[driver[0]].type.inputs)
+        return sorted(found.items())
 
     def run(self):
         self.extra_gates = []
+        self.functions = []
         before = self.refresh()
         self.log(f"compare: {len(before)} points differ before the patch")
         for point in before:
@@ -1216,6 +1243,68 @@ class Patcher:
                 continue
             self.pin_patch(point)
         return before
+
+
+def separate(on, off, signatures, limit=8):
+    """Greedy choice of signatures that split the on patterns from the off ones, or None."""
+    classes = [on | off]
+    support = []
+
+    def conflicts(groups, signature):
+        total = 0
+        for group in groups:
+            for part in (group & signature, group & ~signature):
+                total += bin(on & part).count("1") * bin(off & part).count("1")
+        return total
+
+    current = conflicts(classes, -1)
+    while current:
+        if len(support) == limit:
+            return None
+        best = min((conflicts(classes, signature), index) for index, signature in enumerate(signatures)
+                   if index not in support)
+        if best[0] >= current:
+            return None
+        current, index = best
+        support.append(index)
+        signature = signatures[index]
+        classes = [part for group in classes for part in (group & signature, group & ~signature)
+                   if on & part and off & part]
+    return support
+
+
+def cover(on, off, signatures, mask):
+    """A sum of products over the signatures that is 1 on every on pattern and 0 on every off one.
+    Input values that no pattern has are don't-cares. Returns the cubes, each a list of
+    (position, polarity), and the count of such values."""
+    count = len(signatures)
+    minterms = {}
+    for value in range(1 << count):
+        patterns = mask
+        for position, signature in enumerate(signatures):
+            patterns &= signature if value >> position & 1 else ~signature
+        minterms[value] = patterns
+    wanted = {value for value, patterns in minterms.items() if patterns & on}
+    banned = {value for value, patterns in minterms.items() if patterns & off}
+    unseen = sum(1 for patterns in minterms.values() if not patterns & (on | off))
+    cubes = []
+    for code in range(3 ** count):
+        cube = []
+        for position in range(count):
+            digit = code // 3 ** position % 3
+            if digit < 2:
+                cube.append((position, digit))
+        values = [value for value in range(1 << count)
+                  if all((value >> position & 1) == polarity for position, polarity in cube)]
+        if not any(value in banned for value in values):
+            cubes.append((cube, set(values)))
+    chosen = []
+    left = set(wanted)
+    while left:
+        cube, values = max(cubes, key=lambda item: (len(item[1] & left), -len(item[0])))
+        chosen.append(cube)
+        left -= values
+    return chosen, unseen
 
 
 def repeater_polarity(cell):
@@ -1347,6 +1436,15 @@ class Mapping:
             port = f"o{len(outputs)}"
             outputs.append((port, net))
             body.append(f"  assign {port} = {'~' if inverted else ''}{wire(target)};")
+        for function in patcher.functions:
+            ports = []
+            for net in function["inputs"]:
+                ports.append(f"i{len(inputs)}")
+                inputs.append((ports[-1], net))
+            expression = re.sub(r"\bx(\d+)\b", lambda match: ports[int(match.group(1))], function["expression"])
+            port = f"o{len(outputs)}"
+            outputs.append((port, function["output"]))
+            body.append(f"  assign {port} = {expression};")
         for name in patcher.new_registers:
             cell = cells[name]
             state = cell.type.state

@@ -15,8 +15,12 @@ set units [$block getDbUnitsPerMicron]
 set result $::env(DRS_ECO_RESULT)
 set key [file tail $result]
 
-# A net whose pins span more than this gets repeaters from the spare cells.
-set long_net 450.0
+# A spare repeater drives at most this much wire, which keeps its slew at ss near 0.6 ns. A weak
+# driver, and an existing net that gains loads further away than the shorter span, take a repeater
+# beside the driver, so that the base path sees one more pin only.
+set repeater_span 200.0
+set weak_span 60.0
+set weak_drivers {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1}
 # An existing net that gains this many loads takes them behind a repeater of its own.
 set fanout_buffered 99
 set repeater_masters {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1}
@@ -234,23 +238,59 @@ foreach move $moves {
   dict lappend wanted_at $to [centre $inst]
 }
 
-# Spare flops first, as their outputs feed the gates. A flop goes by the loads that move onto
-# it and by the existing nets that the gates beside it read.
+# Spare flops first, as their outputs feed the gates. A flop is placed by what its Q drives: the
+# loads that move onto it and the existing nets read by the gates within two levels after it. Its D
+# cone then has the whole cycle to reach it, however far away the cone's inputs are.
+proc existing_driver {name} {
+  if {[string match 1'b* $name] || [string match eco_* $name]} {
+    return ""
+  }
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [driver_point $net]
+}
+
 set placed_at {}
 set flop_d {}
 foreach flop $flops {
   lassign $flop register d q
   set points [expr {[dict exists $wanted_at $q] ? [dict get $wanted_at $q] : {}}]
-  foreach gate $gates {
-    lassign $gate master out_pin out_name inputs
-    if {$out_name ne $d && [lsearch -exact $inputs $q] < 0} {
-      continue
+  set front [list $q]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach gate $gates {
+      lassign $gate master out_pin out_name inputs
+      set reads 0
+      foreach {pin name} $inputs {
+        if {$name in $front} {
+          set reads 1
+        }
+      }
+      if {$out_name eq $d || !$reads} {
+        continue
+      }
+      foreach {pin name} $inputs {
+        if {[existing_driver $name] ne ""} {
+          lappend points [existing_driver $name]
+        }
+      }
+      if {[dict exists $wanted_at $out_name]} {
+        lappend points {*}[dict get $wanted_at $out_name]
+      }
+      lappend next $out_name
     }
-    foreach {pin name} $inputs {
-      if {![string match 1'b* $name] && ![string match eco_* $name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [driver_point $net] ne ""} {
-          lappend points [driver_point $net]
+    set front $next
+  }
+  if {[llength $points] == 0} {
+    foreach gate $gates {
+      lassign $gate master out_pin out_name inputs
+      if {$out_name eq $d} {
+        foreach {pin name} $inputs {
+          if {[existing_driver $name] ne ""} {
+            lappend points [existing_driver $name]
+          }
         }
       }
     }
@@ -263,12 +303,13 @@ foreach flop $flops {
   dict set placed_at $q [centre $inst]
   dict set used_by [$inst getName] "register $register"
   dict set flop_d [$inst getName] $d
-  puts "eco: $register on [$inst getName]"
+  puts "eco: $register on [$inst getName] at [centre $inst]"
 }
 
 # Gates: each first on the free spare nearest to the pins that it joins, in the patch's order,
 # which puts a gate after those that drive it. A few passes then move each gate to the spare
 # nearest to its inputs' drivers and its loads, so that a cone spread over clusters draws together.
+# A spare flop's D does not pull its cone, which stays by its inputs.
 set consumers {}
 foreach gate $gates {
   lassign $gate master out_pin out_name inputs
@@ -298,9 +339,7 @@ proc gate_points {gate with_loads} {
   }
   if {$with_loads && [dict exists $::consumers $out_name]} {
     foreach consumer [dict get $::consumers $out_name] {
-      if {[string match flop:* $consumer]} {
-        lappend points [centre [$::block findInst [string range $consumer 5 end]]]
-      } elseif {[dict exists $::placed_at $consumer]} {
+      if {[dict exists $::placed_at $consumer]} {
         lappend points [dict get $::placed_at $consumer]
       }
     }
@@ -370,7 +409,7 @@ foreach move $moves {
 # A spare AND2 or OR2 with both inputs joined serves as a repeater. An existing net that gains
 # several loads takes them behind a repeater at their centre, so that its driver sees one more
 # pin. A net whose pins span more than the limit gets a chain of repeaters spaced along the way
-# to its far loads.
+# to its far loads, the first beside a weak driver.
 proc take_repeater {point} {
   set best ""
   foreach master $::repeater_masters {
@@ -413,6 +452,32 @@ proc along {from to fraction} {
     [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
 }
 
+# Loads in groups that one repeater can reach, the farthest first
+proc load_groups {iterms source} {
+  set left [lsort -command [list by_distance $source] -decreasing $iterms]
+  set groups {}
+  while {[llength $left] > 0} {
+    set seed [centre [[lindex $left 0] getInst]]
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      if {[distance [centre [$iterm getInst]] $seed] <= $::repeater_span / 2} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return $groups
+}
+
+proc by_distance {source a b} {
+  set d [expr {[distance [centre [$a getInst]] $source] - [distance [centre [$b getInst]] $source]}]
+  return [expr {$d < 0 ? -1 : ($d > 0 ? 1 : 0)}]
+}
+
 set repeaters 0
 set queue [dict keys $new_loads]
 set visited {}
@@ -442,26 +507,37 @@ while {[llength $queue] > 0} {
     lappend queue [$out getName]
     continue
   }
-  if {[span [concat [list $source] [net_points $net]]] <= $long_net} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set beside [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] in $weak_drivers}]
+  set limit [expr {$beside ? $weak_span : $repeater_span}]
+  if {[span [concat [list $source] $added_points]] <= $limit} {
     continue
   }
   set far {}
   foreach iterm $added {
-    if {[distance [centre [$iterm getInst]] $source] > $long_net / 2} {
+    if {$beside || [distance [centre [$iterm getInst]] $source] > $repeater_span / 2} {
       lappend far $iterm
     }
   }
   if {[llength $far] == 0} {
     continue
   }
-  set target [mean_point [lmap iterm $far {centre [$iterm getInst]}]]
-  set stages [expr {max(1, int(ceil([distance $source $target] / $long_net)))}]
-  set feed $net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set feed [add_repeater $feed [along $source $target [expr {double($stage) / ($stages + 1)}]] ${name}_rep$stage]
-  }
-  foreach iterm $far {
-    connect $iterm $feed
+  regsub -all {[][\\]+} $name _ clean
+  set stem [string trimright [expr {[string match eco_* $clean] ? $clean : "eco_$clean"}] _]
+  set chain 0
+  foreach group [load_groups $far $source] {
+    set target [mean_point [lmap iterm $group {centre [$iterm getInst]}]]
+    set segments [expr {max(1, int(ceil([distance $source $target] / $repeater_span)))}]
+    set feed $net
+    incr chain
+    set suffix [expr {$chain > 1 ? "_$chain" : ""}]
+    for {set stage [expr {!$beside}]} {$stage < $segments} {incr stage} {
+      set feed [add_repeater $feed [along $source $target [expr {double($stage) / $segments}]] \
+        ${stem}_rep[expr {$stage + $beside}]$suffix]
+    }
+    foreach iterm $group {
+      connect $iterm $feed
+    }
   }
 }
 puts "eco: $repeaters repeaters on long nets"
