@@ -199,7 +199,7 @@ $(VIEWS)/$(TOP)_spares.csv: $(OUT)/final.odb
 	@test -s $(OUT)/reports/10_spares.csv || { echo "views: no spare map from 10_eco"; exit 1; }
 	cp $(OUT)/reports/10_spares.csv $@
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) revb-views
 
 # CI stops after the chains are stitched on the first global placement.
 ci-flow: $(OUT)/4_scan_stitch.def $(OUT)/4_scan_stitch.v

@@ -274,6 +274,14 @@ Integration
   mode (``drs_top_func.sdc``, ``drs_top_shift.sdc``) is written as the timer
   read it on the routed block, with the port budgets counted from the mean
   clock arrival.
+* ``make views`` also writes revision B's views under ``build/revb/views``,
+  with the same names and the same per-corner sessions: GDS, LEF abstract,
+  routed netlist, SPEF and Liberty at each corner, SDC of each mode, the
+  revision B spare map (the base map with a ``used`` column that names what
+  each used spare cell now does) and ``drs_top_xor.txt``, the result of the
+  GDS XOR of every layer from diffusion through li1 against the base. The
+  routed databases of both revisions are ``build/drs/final.odb`` and
+  ``build/revb/final.odb``.
 
 Clock insertion and SRAM margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
