@@ -76,6 +76,7 @@ class CellType:
         self.state = {}
         self.enables = []
         self.clock_pins = []
+        self.scan_inputs = []
 
 
 def read_liberty(paths, wanted):
@@ -107,6 +108,11 @@ def read_liberty(paths, wanted):
                             cell.enables.append(argument)
                     elif direction == "output":
                         cell.outputs[argument] = liberty_attribute(body, "function")
+                elif kind == "test_cell":
+                    test_children, _ = liberty_groups(text, child_start)
+                    for test_kind, test_pin, test_start, test_end in test_children:
+                        if test_kind == "pin" and liberty_attribute(text[test_start:test_end], "signal_type") == "test_scan_in":
+                            cell.scan_inputs.append(test_pin)
                 elif kind in ("ff", "latch") and not cell.state:
                     cell.kind = kind
                     cell.state = {
@@ -491,9 +497,12 @@ class Model:
                 raise Failure(f"spare flop {name} is in use, but the spare map names no register for it")
         self.outputs = [port for port, direction in self.netlist.ports.items() if direction == "output"
                         and not any(fnmatch.fnmatchcase(port, pattern) for pattern in self.ignored_outputs)]
+        self.scan_outputs = [port for port, direction in self.netlist.ports.items() if direction == "output"
+                             and port not in self.outputs]
         self.inputs = [port for port, direction in self.netlist.ports.items() if direction == "input"]
         self.order(comb)
         self.points_of = None
+        self.levels = None
 
     def unused_spares(self):
         """Spare cells whose inputs are all tied, apart from a flop's clock."""
@@ -571,6 +580,18 @@ class Model:
             source = self.clock_source(gate_cell.pins.get(gate_cell.type.clock_pins[0]))
         return source[1], gate
 
+    def depth(self):
+        """Levels of logic behind each net since a register, port or macro."""
+        if getattr(self, "levels", None) is None:
+            levels = {}
+            for cell in self.sequence:
+                level = 1 + max((levels.get(cell.pins.get(pin), 0) for pin in cell.type.inputs), default=0)
+                for pin in cell.type.outputs:
+                    if cell.pins.get(pin) is not None:
+                        levels[cell.pins[pin]] = level
+            self.levels = levels
+        return self.levels
+
     def pair_name(self, name):
         return self.register_names.get(name, name)
 
@@ -641,6 +662,13 @@ def point_list(model):
         for pin in cell.type.inputs:
             if pin not in cell.type.clock_pins:
                 result.append((f"macro {name}/{pin}", "macro", name, pin))
+    # Scan data pins and scan outputs are frozen: the held scan enable hides them from the
+    # comparison, but the chains must shift as before.
+    for name, cell in model.registers.items():
+        for pin in cell.type.scan_inputs:
+            result.append((f"scan {model.pair_name(name)}/{pin}", "scan", name, pin))
+    for port in model.scan_outputs:
+        result.append((f"scan output {port}", "output", port, None))
     readers = defaultdict(list)
     for position, (point, kind, name, pin) in enumerate(result):
         for net in point_nets_of(model, kind, name, pin):
@@ -653,7 +681,7 @@ def point_nets_of(model, kind, name, pin):
     cells = model.netlist.cells
     if kind == "output":
         return [name]
-    if kind == "macro":
+    if kind in ("macro", "scan"):
         return [cells[name].pins.get(pin)]
     cell = cells[name]
     if kind == "gate":
@@ -674,7 +702,7 @@ def comparison_points(model, value, patterns, subset=None):
     for point, kind, name, pin in entries:
         if kind == "output":
             result[point] = value.get(name, 0)
-        elif kind == "macro":
+        elif kind in ("macro", "scan"):
             result[point] = value.get(cells[name].pins.get(pin), 0)
         elif kind == "gate":
             result[point] = gate_enable(cells[name], value)
@@ -719,6 +747,8 @@ class Overlay:
 def differences(base_points, patched_points, base_model=None):
     changed = []
     for point, signature in patched_points.items():
+        if point.startswith("scan "):
+            continue
         if point not in base_points:
             if point.startswith("register "):
                 continue
@@ -777,7 +807,13 @@ class Patcher:
         self.patched_points = comparison_points(patched, self.patched_values, patterns)
         self.patched_constants = structural_constants(patched)
         self.refresh()
+        self.frozen = {point: signature for point, signature in self.points.items() if point.startswith("scan ")}
         self.matches = self.match_nets()
+        self.confirmed = {}
+        self.proof_work = None
+        self.rejected = []
+        self.proved = 0
+        self.unproved = 0
 
     def refresh(self):
         self.values = simulate(self.base, self.patterns, self.driven)
@@ -785,8 +821,9 @@ class Patcher:
         return differences(self.points, self.patched_points)
 
     def match_nets(self):
-        """The image of each patched net in the base: {net: (base net, inverted)}. Weak signatures
-        match only a net of the same name, so that a wide decode is never cut at a constant."""
+        """Candidate images of each patched net in the base, best first: {net: [(base net, inverted)]}.
+        Weak signatures match only a net of the same name, so that a wide decode is never cut at a
+        constant."""
         base = self.base
         spare_nets = {net for name in base.spares for net in base.netlist.cells[name].pins.values() if net}
         index = {}
@@ -796,20 +833,19 @@ class Patcher:
         matches = {}
         for net, signature in self.patched_values.items():
             if net in self.patched_constants:
-                matches[net] = (f"1'b{self.patched_constants[net]}", False)
+                matches[net] = [(f"1'b{self.patched_constants[net]}", False)]
             elif weak(signature, self.patterns):
                 if self.values.get(net) == signature:
-                    matches[net] = (net, False)
+                    matches[net] = [(net, False)]
             else:
+                found = []
                 for wanted, inverted in ((signature, False), (self.mask ^ signature, True)):
-                    if wanted in index:
-                        matches[net] = (self.best_image(index[wanted], net), inverted)
-                        break
+                    found.extend((candidate, inverted) for candidate in self.ranked(index.get(wanted, ()), net))
+                if found:
+                    matches[net] = found
         return matches
 
-    def best_image(self, candidates, name):
-        if name in candidates:
-            return name
+    def ranked(self, candidates, name):
         cells = self.base.netlist.cells
 
         def rank(net):
@@ -819,14 +855,60 @@ class Patcher:
                 kind = 0
             elif driver and driver[0] != "=":
                 kind = 0 if cells[driver[0]].type.kind in ("ff", "latch", "macro") else 1
-            return (kind, len(self.base.loads.get(net, ())), net)
+            return (net != name, kind, len(self.base.loads.get(net, ())), net)
 
-        return min(candidates, key=rank)
+        return sorted(candidates, key=rank)
 
     def image(self, net):
+        """The confirmed image of a patched net. Equal signatures only nominate a candidate: it must
+        also read the same registers, ports and macro pins, and where those are few the two cones
+        are proved equal on every input value."""
         if net in self.realized:
             return (self.realized[net], False)
-        return self.matches.get(net)
+        if net in self.confirmed:
+            return self.confirmed[net]
+        result = None
+        for candidate, inverted in self.matches.get(net, ()):
+            if candidate.startswith("1'b"):
+                result = (candidate, inverted)
+                break
+            verdict = self.confirm(net, candidate, inverted)
+            if verdict:
+                result = (candidate, inverted)
+                break
+        self.confirmed[net] = result
+        return result
+
+    def confirm(self, net, candidate, inverted):
+        wanted = cone_leaves(self.patched, net)
+        found = cone_leaves(self.base, candidate)
+        if wanted is None or found is None:
+            self.unproved += 1
+            return candidate == net
+        if wanted[0] != found[0]:
+            self.rejected.append((net, candidate, "support"))
+            return False
+        leaves = sorted(wanted[0])
+        if len(leaves) > PROOF_LEAVES:
+            verdict = prove_by_sat(self.patched, net, wanted[1], self.base, candidate, found[1], inverted, leaves,
+                                   self.proof_work)
+            if verdict is None:
+                self.unproved += 1
+                return True
+            if not verdict:
+                self.rejected.append((net, candidate, "proof"))
+                return False
+            self.proved += 1
+            return True
+        values = exhaustive(leaves)
+        mask = (1 << (1 << len(leaves))) - 1
+        left = evaluate_cone(self.patched, net, wanted[1], values, mask)
+        right = evaluate_cone(self.base, candidate, found[1], values, mask)
+        if left != (right ^ mask if inverted else right):
+            self.rejected.append((net, candidate, "proof"))
+            return False
+        self.proved += 1
+        return True
 
     def cone(self, net):
         """Unmatched patched gates behind a net, and the nets with an image that bound them."""
@@ -932,6 +1014,10 @@ class Patcher:
         fixed = 0
         broken = set()
         for point, signature in new_points.items():
+            if point in self.frozen:
+                if signature != self.frozen[point]:
+                    broken.add(point)
+                continue
             wanted = self.patched_points.get(point)
             if wanted is None:
                 continue
@@ -1075,12 +1161,27 @@ class Patcher:
             if best is None:
                 return
             (fixed, _, _), base_net, inverted, target, pins, tree = best
-            pins = collapse(tree, pins, base_net)
+            kept = self.frozen_terminals(tree, pins)
+            pins, restored = collapse(tree, pins, base_net, kept)
             self.log(f"substitution: {len(pins)} loads of {base_net} move to {target}"
                      f"{' (inverted)' if inverted else ''}, which fixes {fixed} points")
             for cell_name, pin, pin_inverted in pins:
                 self.move(cell_name, pin, self.new_output(target, inverted ^ pin_inverted))
+            for cell_name, pin in restored:
+                self.move(cell_name, pin, base_net)
+                self.log(f"substitution: {cell_name}/{pin} stays on {base_net}, as its repeater moves")
         raise Failure("substitution does not converge")
+
+    def frozen_terminals(self, tree, pins):
+        """Load pins left behind because they reach a frozen point, and that carry the root's own
+        polarity, so that they can go back onto the root when their repeater moves."""
+        chosen = {(cell, pin) for cell, pin, _ in pins}
+        kept = set()
+        for cell, pin, inverted, out, _ in tree:
+            if out is None and not inverted and (cell, pin) not in chosen and \
+                    any(point.startswith("scan ") for point in self.reach(cell, pin)):
+                kept.add((cell, pin))
+        return kept
 
     def new_output(self, target, inverted):
         key = (target, inverted)
@@ -1245,6 +1346,184 @@ class Patcher:
         return before
 
 
+# Proof of a match
+
+PROOF_LEAVES = 18
+CONE_LIMIT = 20000
+
+
+def cone_leaves(model, net):
+    """The registers, ports and macro pins that a net reads within the cycle, by their shared names,
+    and the cells between, or None for a cone larger than the limit."""
+    memo = model.__dict__.setdefault("leaf_memo", {})
+    if net in memo:
+        return memo[net]
+    cells = model.netlist.cells
+    leaves = set()
+    gates = []
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        if current.startswith("1'b") or current in model.holds:
+            continue
+        if model.netlist.ports.get(current) == "input":
+            leaves.add(f"port:{current}")
+            continue
+        driver = model.driver.get(current)
+        if driver is None:
+            leaves.add(f"undriven:{current}")
+            continue
+        if driver[0] == "=":
+            stack.append(driver[1])
+            continue
+        cell = cells[driver[0]]
+        kind = cell.type.kind
+        if kind in ("ff", "latch"):
+            if cell.name in model.spares:
+                continue
+            function = cell.type.outputs[driver[1]]
+            leaves.add(f"register:{model.pair_name(cell.name)}" + ("" if function == cell.type.state["names"][0] else "'"))
+        elif kind == "macro":
+            leaves.add(f"macro:{cell.name}/{driver[1]}")
+        elif kind != "comb":
+            leaves.add(f"{kind}:{cell.name}")
+        elif not cell.type.inputs:
+            gates.append(cell)
+        else:
+            gates.append(cell)
+            if len(gates) > CONE_LIMIT:
+                memo[net] = None
+                return None
+            stack.extend(cell.pins.get(pin) for pin in cell.type.inputs)
+    result = (frozenset(leaf.rstrip("'") for leaf in leaves), sorted(gates, key=lambda cell: model.level[cell.name]))
+    memo[net] = result
+    return result
+
+
+def cone_verilog(model, net, gates, prefix, names, body):
+    """Assignments of a cone, its nets renamed under a prefix, and the name of its output."""
+    cells = model.netlist.cells
+    local = {}
+
+    def name_of(current):
+        for _ in range(64):
+            if current.startswith("1'b"):
+                return current
+            if current in model.holds:
+                return f"1'b{model.holds[current]}"
+            if current in local:
+                return local[current]
+            if model.netlist.ports.get(current) == "input":
+                return names[f"port:{current}"]
+            driver = model.driver.get(current)
+            if driver is None:
+                return names[f"undriven:{current}"]
+            if driver[0] == "=":
+                current = driver[1]
+                continue
+            cell = cells[driver[0]]
+            if cell.type.kind in ("ff", "latch"):
+                if cell.name in model.spares:
+                    return "1'b0"
+                leaf = names[f"register:{model.pair_name(cell.name)}"]
+                return leaf if cell.type.outputs[driver[1]] == cell.type.state["names"][0] else f"~{leaf}"
+            if cell.type.kind == "macro":
+                return names[f"macro:{cell.name}/{driver[1]}"]
+            return names[f"{cell.type.kind}:{cell.name}"]
+        raise Failure(f"alias loop at {current}")
+
+    for cell in gates:
+        pins = {pin: name_of(cell.pins.get(pin)) for pin in cell.type.inputs}
+        for pin, function in cell.type.outputs.items():
+            if cell.pins.get(pin) is not None:
+                wire = f"{prefix}{len(local)}"
+                body.append(f"  wire {wire} = {verilog_of(parse_expression(function), pins)};")
+                local[cell.pins[pin]] = wire
+    return name_of(net)
+
+
+def prove_by_sat(left_model, left, left_gates, right_model, right, right_gates, inverted, leaves, work):
+    """Whether two cones over the same leaves are equal, by a SAT miter, or None where the tool
+    cannot tell."""
+    if work is None or len(left_gates) + len(right_gates) > SAT_GATES:
+        return None
+    names = {leaf: f"l{index}" for index, leaf in enumerate(leaves)}
+    body = []
+    left_out = cone_verilog(left_model, left, left_gates, "a", names, body)
+    right_out = cone_verilog(right_model, right, right_gates, "b", names, body)
+    ports = ", ".join(list(names.values()) + ["differ"])
+    text = [f"module miter({ports});"] + [f"  input {name};" for name in names.values()] + ["  output differ;"]
+    text += body + [f"  assign differ = ({left_out}) ^ ({'~' if inverted else ''}({right_out}));", "endmodule"]
+    work = Path(work)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "miter.v").write_text("\n".join(text) + "\n")
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {work / 'miter.v'}; proc; sat -prove differ 0 -verify"],
+                            capture_output=True, text=True)
+    (work / "miter.log").write_text(result.stdout + result.stderr)
+    if result.returncode == 0:
+        return True
+    if "SAT proof finished - model found" in result.stdout + result.stderr or "FAIL" in result.stdout + result.stderr:
+        return False
+    return None
+
+
+SAT_GATES = 20000
+
+
+def exhaustive(leaves):
+    """Every value of the leaves, one bit position each."""
+    size = 1 << len(leaves)
+    values = {}
+    for index, leaf in enumerate(leaves):
+        pattern = 0
+        block = (1 << (1 << index)) - 1
+        for start in range(1 << index, size, 2 << index):
+            pattern |= block << start
+        values[leaf] = pattern
+    return values
+
+
+def evaluate_cone(model, net, gates, values, mask):
+    cells = model.netlist.cells
+    value = {"1'b0": 0, "1'b1": mask}
+    for port, level in model.holds.items():
+        value[port] = mask if level else 0
+
+    def read(current):
+        for _ in range(64):
+            if current in value:
+                return value[current]
+            driver = model.driver.get(current)
+            if model.netlist.ports.get(current) == "input":
+                return values[f"port:{current}"]
+            if driver is None:
+                return values[f"undriven:{current}"]
+            if driver[0] == "=":
+                current = driver[1]
+                continue
+            cell = cells[driver[0]]
+            if cell.type.kind in ("ff", "latch"):
+                if cell.name in model.spares:
+                    return 0
+                leaf = values[f"register:{model.pair_name(cell.name)}"]
+                return leaf if cell.type.outputs[driver[1]] == cell.type.state["names"][0] else mask ^ leaf
+            if cell.type.kind == "macro":
+                return values[f"macro:{cell.name}/{driver[1]}"]
+            return values[f"{cell.type.kind}:{cell.name}"]
+        raise Failure(f"alias loop at {current}")
+
+    for cell in gates:
+        inputs = {pin: read(cell.pins.get(pin)) for pin in cell.type.inputs}
+        for pin, function in cell.type.outputs.items():
+            if cell.pins.get(pin) is not None:
+                value[cell.pins[pin]] = function_of(function)(inputs, mask) & mask
+    return read(net)
+
+
 def separate(on, off, signatures, limit=8):
     """Greedy choice of signatures that split the on patterns from the off ones, or None."""
     classes = [on | off]
@@ -1314,8 +1593,9 @@ def repeater_polarity(cell):
     return {"A": False, "!A": True, "A'": True}.get(function)
 
 
-def collapse(tree, pins, root):
-    """Moves a repeater's input instead of its loads when every load behind it moves."""
+def collapse(tree, pins, root, kept=frozenset()):
+    """Moves a repeater's input instead of its loads when every load behind it moves. A kept pin
+    does not hold its repeater back: it is listed to go onto the root net instead."""
     chosen = {(cell, pin) for cell, pin, _ in pins}
     by_net = defaultdict(list)
     for entry in tree:
@@ -1324,20 +1604,34 @@ def collapse(tree, pins, root):
     def covered(entry):
         cell, pin, _, out, _ = entry
         if out is None:
-            return (cell, pin) in chosen
-        return bool(by_net[out]) and all(covered(child) for child in by_net[out])
+            return (cell, pin) in chosen or (cell, pin) in kept
+        children = by_net[out]
+        return any((child[0], child[1]) not in kept or child[3] is not None for child in children) and \
+            all(covered(child) for child in children)
 
     result = []
+    restored = []
+
+    def kept_under(net):
+        for entry in by_net[net]:
+            if entry[3] is not None:
+                kept_under(entry[3])
+            elif (entry[0], entry[1]) in kept:
+                restored.append((entry[0], entry[1]))
 
     def walk(net):
         for entry in by_net[net]:
+            if entry[3] is None and (entry[0], entry[1]) in kept:
+                continue
             if covered(entry):
                 result.append((entry[0], entry[1], entry[2]))
+                if entry[3] is not None:
+                    kept_under(entry[3])
             elif entry[3] is not None:
                 walk(entry[3])
 
     walk(root)
-    return result
+    return result, restored
 
 
 def spare_map_registers(path):
@@ -1422,6 +1716,7 @@ class Mapping:
             port = f"i{len(inputs)}"
             inputs.append((port, image))
             body.append(f"  assign {wire(net)} = {'~' if inverted else ''}{port};")
+            self.log(f"cut: {net} is {'not ' if inverted else ''}{image}")
         for name in sorted(gate_names):
             cell = cells[name]
             names = {pin: wire(cell.pins.get(pin)) for pin in cell.type.inputs}
@@ -1572,7 +1867,8 @@ class Mapping:
 
     def try_decision_diagram(self, inputs, outputs):
         """Maps the patch again as a tree of multiplexers from a decision diagram, whose latest
-        inputs sit nearest the outputs, and keeps it where it is shallower than the mapping."""
+        inputs sit nearest the outputs, and keeps it where its outputs come clearly earlier than
+        the mapping's, or where it is smaller."""
         variables = sorted({net for record in self.gates for net in record["inputs"].values()
                             if net in dict(inputs).values()})
         count = len(variables)
@@ -1637,65 +1933,72 @@ class Mapping:
 
             return sum(best(function, 0) for function in functions.values()), memo
 
-        order = list(range(count))
-        cheapest = plan(order)[0]
+        stem = self.patcher.net_stem
+
+        def build(order):
+            plan_memo = plan(order)[1]
+            gates = []
+            nets = {}
+
+            def emit(master, pin, pins):
+                output = f"{stem}_m{len(gates) + 1}"
+                gates.append({"type": master, "inputs": pins, "pin": pin, "output": output})
+                return output
+
+            def net_of(function, position=0):
+                if function == 0:
+                    return "1'b0"
+                if function == mask:
+                    return "1'b1"
+                if function in nets:
+                    return nets[function]
+                memo = plan_memo
+                variable, low, high, next_position = split(function, order, position)
+                literal = variables[variable]
+                complement = mask ^ function
+                if low == 0 and high == mask:
+                    net = literal
+                elif complement in nets or (low != 0 or high != mask) and \
+                        memo.get(complement, 1e9) + 1 < memo.get(function, 1e9) and not (low == mask and high == 0):
+                    net = emit("sky130_fd_sc_hd__inv_1", "Y", {"A": net_of(complement, position)})
+                elif low == mask and high == 0:
+                    net = emit("sky130_fd_sc_hd__inv_1", "Y", {"A": literal})
+                elif low == 0:
+                    net = emit("sky130_fd_sc_hd__and2_1", "X", {"A": literal, "B": net_of(high, next_position + 1)})
+                elif high == mask:
+                    net = emit("sky130_fd_sc_hd__or2_1", "X", {"A": literal, "B": net_of(low, next_position + 1)})
+                elif high == 0:
+                    net = emit("sky130_fd_sc_hd__nor2_1", "Y", {"A": literal, "B": net_of(mask ^ low, next_position + 1)})
+                elif low == mask:
+                    net = emit("sky130_fd_sc_hd__nand2_1", "Y", {"A": literal, "B": net_of(mask ^ high, next_position + 1)})
+                else:
+                    net = emit("sky130_fd_sc_hd__mux2_1", "X", {"A0": net_of(low, next_position + 1),
+                                                                "A1": net_of(high, next_position + 1), "S": literal})
+                nets[function] = net
+                return net
+
+            roots = {net: net_of(function) for net, function in functions.items()}
+            return gates, roots
+
+        # Orders by the latest arrival at the outputs, then by gate count. The variable split
+        # first sits at the output, so a late input goes to the front of the order.
+        def rating(order):
+            gates, roots = build(order)
+            return (round(self.lateness(gates, roots.values()), 2),
+                    round(self.lateness(gates, roots.values(), sum), 2), len(gates))
+
+        by_arrival = sorted(range(count), key=lambda index: -self.arrival(variables[index]))
+        order = min((list(range(count)), by_arrival), key=rating)
+        best = rating(order)
         for _ in range(2):
             for variable in list(order):
                 rest = [item for item in order if item != variable]
                 for position in range(count):
                     candidate = rest[:position] + [variable] + rest[position:]
-                    total = plan(candidate)[0]
-                    if total < cheapest:
-                        cheapest, order = total, candidate
-        gates = []
-        nets = {}
-        stem = self.patcher.net_stem
-
-        def emit(master, pin, pins):
-            output = f"{stem}_m{len(gates) + 1}"
-            gates.append({"type": master, "inputs": pins, "pin": pin, "output": output})
-            return output
-
-        def direct_cost(function, position):
-            variable, low, high, position = split(function, order, position)
-            if low == 0 and high == mask:
-                return 0
-            return 1
-
-        def net_of(function, position=0):
-            if function == 0:
-                return "1'b0"
-            if function == mask:
-                return "1'b1"
-            if function in nets:
-                return nets[function]
-            memo = plan_memo
-            variable, low, high, next_position = split(function, order, position)
-            literal = variables[variable]
-            complement = mask ^ function
-            if low == 0 and high == mask:
-                net = literal
-            elif complement in nets or (low != 0 or high != mask) and \
-                    memo.get(complement, 1e9) + 1 < memo.get(function, 1e9) and not (low == mask and high == 0):
-                net = emit("sky130_fd_sc_hd__inv_1", "Y", {"A": net_of(complement, position)})
-            elif low == mask and high == 0:
-                net = emit("sky130_fd_sc_hd__inv_1", "Y", {"A": literal})
-            elif low == 0:
-                net = emit("sky130_fd_sc_hd__and2_1", "X", {"A": literal, "B": net_of(high, next_position + 1)})
-            elif high == mask:
-                net = emit("sky130_fd_sc_hd__or2_1", "X", {"A": literal, "B": net_of(low, next_position + 1)})
-            elif high == 0:
-                net = emit("sky130_fd_sc_hd__nor2_1", "Y", {"A": literal, "B": net_of(mask ^ low, next_position + 1)})
-            elif low == mask:
-                net = emit("sky130_fd_sc_hd__nand2_1", "Y", {"A": literal, "B": net_of(mask ^ high, next_position + 1)})
-            else:
-                net = emit("sky130_fd_sc_hd__mux2_1", "X", {"A0": net_of(low, next_position + 1),
-                                                            "A1": net_of(high, next_position + 1), "S": literal})
-            nets[function] = net
-            return net
-
-        plan_memo = plan(order)[1]
-        roots = {net: net_of(function) for net, function in functions.items()}
+                    score = rating(candidate)
+                    if score < best:
+                        best, order = score, candidate
+        gates, roots = build(order)
         wired = dict(self.wired)
         renamed = {}
         for net, result in roots.items():
@@ -1708,14 +2011,44 @@ class Mapping:
         for record in gates:
             record["inputs"] = {pin: renamed.get(item, item) for pin, item in record["inputs"].items()}
         wired = {net: renamed.get(source, source) for net, source in wired.items()}
-        if (depth(gates), len(gates)) < (depth(self.gates), len(self.gates)):
-            self.log(f"mapping: a decision diagram gives {len(gates)} gates {depth(gates)} deep, "
-                     f"for {len(self.gates)} gates {depth(self.gates)} deep")
+        mapped_targets = [net for _, net in outputs if net not in self.wired]
+        mapped = (round(self.lateness(self.gates, mapped_targets), 2), depth(self.gates), len(self.gates))
+        diagram = (round(self.lateness(gates, [net for net in roots]), 2), depth(gates), len(gates))
+        self.log(f"mapping: a decision diagram gives {len(gates)} gates {depth(gates)} deep, output by {diagram[0]:.2f} ns, "
+                 f"for {len(self.gates)} gates {depth(self.gates)} deep, output by {mapped[0]:.2f} ns")
+        # The diagram is taken for a clearly earlier output, else for fewer gates, since a
+        # smaller patch packs into fewer clusters.
+        if diagram[0] <= mapped[0] - SPARE_STAGE or (diagram[0] < mapped[0] + SPARE_STAGE and diagram[1:] < mapped[1:]) \
+                or (diagram[0] <= mapped[0] and diagram[2] <= mapped[2]):
             for flop in self.flops:
                 flop["d"] = wired.get(flop["d"], flop["d"])
             self.gates = topological(gates)
             self.wired = wired
 
+    def arrival(self, net):
+        """A rough arrival of an existing net, from the depth of logic behind it. A new register
+        counts as earliest, since it has no load yet and the paths it starts are all new."""
+        if net in self.patcher.realized.values():
+            return -SPARE_STAGE
+        return BASE_LEVEL * self.patcher.base.depth().get(net, 0)
+
+    def lateness(self, gates, outputs, total=max):
+        producer = {record["output"]: record for record in gates}
+        memo = {}
+
+        def at(net):
+            if net not in producer:
+                return self.arrival(net)
+            if net not in memo:
+                memo[net] = SPARE_STAGE + max((at(source) for source in producer[net]["inputs"].values()), default=0.0)
+            return memo[net]
+
+        return total([at(net) for net in outputs] or [0.0])
+
+
+# Rough delays at ss for the choice of mapping: a base cell level and a spare gate with its wire
+BASE_LEVEL = 0.25
+SPARE_STAGE = 0.6
 
 
 def depth(gates):
@@ -1794,10 +2127,30 @@ def check_patch(base_path, patched_path, args, patcher, mapping, log):
     """Simulates the base with the mapped patch against the patched netlist on fresh patterns."""
     holds = parse_holds(args.hold)
     base = Model(base_path, args.liberty, holds, args.ignore, spare_map_registers(args.spare_map))
+    before = Model(base_path, args.liberty, holds, args.ignore, spare_map_registers(args.spare_map))
     base.library.update(mapping.spare_types)
     clock_net = spare_clock(base)
     apply_to_model(base, patcher, mapping, clock_net)
-    return compare_models(base, Model(patched_path, args.liberty, holds, args.ignore), args, log)
+    failures = compare_models(base, Model(patched_path, args.liberty, holds, args.ignore), args, log)
+    return failures + frozen_changes(before, base, args, log)
+
+
+def frozen_changes(before, after, args, log):
+    """Scan data pins and scan outputs whose function differs from the netlist before the patch."""
+    failures = []
+    for seed in (args.seed + 303, args.seed + 404):
+        patterns = Patterns(args.patterns, seed)
+        points_a = comparison_points(before, simulate(before, patterns), patterns)
+        points_b = comparison_points(after, simulate(after, patterns), patterns)
+        frozen = sorted(point for point in points_a if point.startswith("scan "))
+        failures.extend(f"{point} is gone" for point in frozen if point not in points_b)
+        failures.extend(f"{point} changed" for point in frozen if point in points_b and points_a[point] != points_b[point])
+        if failures:
+            break
+    log(f"check: {len(failures)} of {len(frozen)} scan data pins and scan outputs differ from the netlist before the patch")
+    for failure in failures[:20]:
+        log(f"  {failure}")
+    return failures
 
 
 def compare_models(netlist, patched, args, log):
@@ -1879,8 +2232,13 @@ def find(args):
     log(f"read: {args.patched}, {len(patched.netlist.cells)} cells")
     patcher = Patcher(base, patched, patterns, log)
     patcher.net_stem = f"eco_{args.tag}"
+    patcher.proof_work = Path(args.work) / "proof"
     log(f"match: {len(patcher.matches)} of {len(patcher.patched_values)} patched nets have an image")
     before = patcher.run()
+    log(f"match: {patcher.proved} images proved on every input value, {patcher.unproved} by support alone, "
+        f"{len(patcher.rejected)} candidates rejected")
+    for net, candidate, reason in patcher.rejected[:20]:
+        log(f"  {net} is not {candidate} ({'other registers or ports' if reason == 'support' else 'proof'})")
     if not before:
         raise Failure("the patched netlist does not differ from the netlist being patched")
     spare_types = read_liberty(args.liberty, set(SPARE_GATES + [SPARE_FLOP]))
@@ -1991,6 +2349,7 @@ def check(args):
             failures.append(f"spares: the map lists {len(mapped)} used cells, the netlist connects {len(spares_after)}")
         failures.extend(f"compare: {point}" for point in compare_models(after, Model(args.patched, args.liberty, holds,
                                                                                       args.ignore), args, print))
+        failures.extend(f"scan: {point}" for point in frozen_changes(before, after, args, print))
     for failure in failures[:40]:
         print(f"  {failure}")
     print(f"revb check: {'PASS' if not failures else 'FAIL'}, {len(failures)} failed items")

@@ -7,23 +7,26 @@ source flow/settings.tcl
 
 read_db $::env(DRS_ECO_DB)
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set result $::env(DRS_ECO_RESULT)
 set key [file tail $result]
 
-# A spare repeater drives at most this much wire, which keeps its slew at ss near 0.6 ns. A weak
-# driver, and an existing net that gains loads further away than the shorter span, take a repeater
-# beside the driver, so that the base path sees one more pin only.
-set repeater_span 200.0
-set weak_span 60.0
-set weak_drivers {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1}
-# An existing net that gains this many loads takes them behind a repeater of its own.
-set fanout_buffered 99
+# Wire that each spare type drives at most, so that its slew at ss stays under about 0.6 ns on the
+# router's extraction. Longer nets take repeaters. An existing driver gains one pin only: new loads
+# go behind a repeater in the nearest cluster, unless they are one or two pins in reach of it.
+set drive_span {
+  sky130_fd_sc_hd__and2_1 200 sky130_fd_sc_hd__or2_1 200 sky130_fd_sc_hd__sdfxtp_1 200
+  sky130_fd_sc_hd__mux2_1 200 sky130_fd_sc_hd__nand2_1 120 sky130_fd_sc_hd__inv_1 120 sky130_fd_sc_hd__nor2_1 90
+}
+set near_span 160.0
 set repeater_masters {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1}
+set repeater_inputs {sky130_fd_sc_hd__and2_1 {A B} sky130_fd_sc_hd__or2_1 {A B}}
 
 # Spare map
 set channel [open $::env(DRS_ECO_SPARES)]
@@ -227,20 +230,7 @@ puts "eco: [llength $gates] gates, [llength $flops] flops, [llength $moves] load
 
 global_route -start_incremental
 
-# Where each new net is wanted: the cells whose loads move onto it
-set wanted_at {}
-foreach move $moves {
-  lassign $move instance pin from to
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL"} {
-    error "patch: instance $instance is not in the database"
-  }
-  dict lappend wanted_at $to [centre $inst]
-}
-
-# Spare flops first, as their outputs feed the gates. A flop is placed by what its Q drives: the
-# loads that move onto it and the existing nets read by the gates within two levels after it. Its D
-# cone then has the whole cycle to reach it, however far away the cone's inputs are.
+# Arrival of the existing nets that the patch reads, taken before any edit
 proc existing_driver {name} {
   if {[string match 1'b* $name] || [string match eco_* $name]} {
     return ""
@@ -252,75 +242,289 @@ proc existing_driver {name} {
   return [driver_point $net]
 }
 
-set placed_at {}
-set flop_d {}
-foreach flop $flops {
-  lassign $flop register d q
-  set points [expr {[dict exists $wanted_at $q] ? [dict get $wanted_at $q] : {}}]
-  set front [list $q]
-  for {set level 0} {$level < 2} {incr level} {
-    set next {}
-    foreach gate $gates {
-      lassign $gate master out_pin out_name inputs
-      set reads 0
-      foreach {pin name} $inputs {
-        if {$name in $front} {
-          set reads 1
-        }
-      }
-      if {$out_name eq $d || !$reads} {
-        continue
-      }
-      foreach {pin name} $inputs {
-        if {[existing_driver $name] ne ""} {
-          lappend points [existing_driver $name]
-        }
-      }
-      if {[dict exists $wanted_at $out_name]} {
-        lappend points {*}[dict get $wanted_at $out_name]
-      }
-      lappend next $out_name
+set arrival {}
+foreach gate $gates {
+  foreach {pin name} [lindex $gate 3] {
+    if {[dict exists $arrival $name] || [existing_driver $name] eq ""} {
+      continue
     }
-    set front $next
-  }
-  if {[llength $points] == 0} {
-    foreach gate $gates {
-      lassign $gate master out_pin out_name inputs
-      if {$out_name eq $d} {
-        foreach {pin name} $inputs {
-          if {[existing_driver $name] ne ""} {
-            lappend points [existing_driver $name]
-          }
-        }
+    set time 0.0
+    set sta_net [get_nets -quiet $name]
+    foreach sta_pin [expr {$sta_net eq "" ? {} : [get_pins -quiet -of_objects $sta_net]}] {
+      if {[get_property $sta_pin direction] eq "output"} {
+        set time [get_property $sta_pin arrival_max]
       }
     }
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+      set time [get_property $port arrival_max]
+    }
+    dict set arrival $name [expr {$time eq "" ? 0.0 : $time}]
   }
-  if {[llength $points] == 0} {
-    error "patch: register $register has no place to go by"
-  }
-  set inst [take_spare $spare_flop [mean_point $points]]
-  connect [$inst findITerm Q] [net_named $q]
-  dict set placed_at $q [centre $inst]
-  dict set used_by [$inst getName] "register $register"
-  dict set flop_d [$inst getName] $d
-  puts "eco: $register on [$inst getName] at [centre $inst]"
 }
 
-# Gates: each first on the free spare nearest to the pins that it joins, in the patch's order,
-# which puts a gate after those that drive it. A few passes then move each gate to the spare
-# nearest to its inputs' drivers and its loads, so that a cone spread over clusters draws together.
-# A spare flop's D does not pull its cone, which stays by its inputs.
+set gate_of {}
 set consumers {}
 foreach gate $gates {
   lassign $gate master out_pin out_name inputs
+  dict set gate_of $out_name $gate
   foreach {pin name} $inputs {
     dict lappend consumers $name $out_name
   }
 }
-dict for {name d} $flop_d {
-  dict lappend consumers $d "flop:$name"
+
+# Gate levels from each input of a cone to its output
+proc cone_inputs {name level result} {
+  upvar $result levels
+  if {![dict exists $::gate_of $name]} {
+    if {![dict exists $levels $name] || [dict get $levels $name] < $level} {
+      dict set levels $name $level
+    }
+    return
+  }
+  foreach {pin input} [lindex [dict get $::gate_of $name] 3] {
+    cone_inputs $input [expr {$level + 1}] levels
+  }
 }
 
+proc cone_gates {name} {
+  if {![dict exists $::gate_of $name]} {
+    return {}
+  }
+  set found [list $name]
+  foreach {pin input} [lindex [dict get $::gate_of $name] 3] {
+    foreach inner [cone_gates $input] {
+      if {$inner ni $found} {
+        lappend found $inner
+      }
+    }
+  }
+  return $found
+}
+
+# A register pin has a clock pin beside it on its cell.
+proc on_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Where each new net is wanted: the cells whose loads move onto it
+set wanted_at {}
+set moved_to {}
+foreach move $moves {
+  lassign $move instance pin from to
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "patch: instance $instance is not in the database"
+  }
+  dict lappend wanted_at $to [centre $inst]
+  dict lappend moved_to $to $inst
+}
+
+# Whether a new register's Q reaches existing logic other than register inputs in the same cycle
+proc feeds_logic {name seen} {
+  if {[dict exists $::moved_to $name]} {
+    foreach inst [dict get $::moved_to $name] {
+      if {![on_register $inst]} {
+        return 1
+      }
+    }
+  }
+  if {[dict exists $::consumers $name]} {
+    foreach consumer [dict get $::consumers $name] {
+      if {$consumer ni $seen && [feeds_logic $consumer [concat $seen [list $consumer]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Spare flops first, as their outputs feed the gates. A flop whose Q feeds existing logic sits by
+# those loads, and its D cone has the whole cycle to reach it. Any other flop goes to the free
+# spare flop where the later of its D and its Q loads is reached earliest. That estimate counts
+# the existing inputs' arrivals, a stage a gate, and a repeater stage a hop of wire.
+set stage_delay 0.6
+set hop_span 150.0
+set hop_delay 0.8
+set placed_at {}
+set flop_d {}
+set held {}
+set d_of_q {}
+foreach flop $flops {
+  dict set d_of_q [lindex $flop 2] [lindex $flop 1]
+}
+
+proc wire_delay {a b} {
+  return [expr {[distance $a $b] / $::hop_span * $::hop_delay}]
+}
+
+# Places that a Q reaches, with the gate levels on the way: moved loads and other new flops
+proc q_targets {q} {
+  set targets {}
+  set front [list [list $q 0]]
+  set seen {}
+  while {[llength $front] > 0} {
+    lassign [lindex $front 0] name level
+    set front [lrange $front 1 end]
+    if {$name in $seen} {
+      continue
+    }
+    lappend seen $name
+    if {[dict exists $::wanted_at $name]} {
+      foreach point [dict get $::wanted_at $name] {
+        lappend targets [list $point $level]
+      }
+    }
+    foreach {other d} $::d_of_q {
+      if {$d eq $name && $other ne $q} {
+        lappend targets [list $other $level]
+      }
+    }
+    if {[dict exists $::consumers $name]} {
+      foreach consumer [dict get $::consumers $name] {
+        lappend front [list $consumer [expr {$level + 1}]]
+      }
+    }
+  }
+  return $targets
+}
+
+proc clock_arrival {inst} {
+  set time [get_property [get_pins [$inst getName]/CLK] arrival_max]
+  return [expr {$time eq "" ? 0.0 : $time}]
+}
+
+# Flops that other new flops read go first, as their places are then known.
+set ordered {}
+set later {}
+foreach flop $flops {
+  set reads_new 0
+  set levels {}
+  cone_inputs [lindex $flop 1] 0 levels
+  foreach name [dict keys $levels] {
+    if {[dict exists $d_of_q $name] && $name ne [lindex $flop 2]} {
+      set reads_new 1
+    }
+  }
+  if {$reads_new} {
+    lappend later $flop
+  } else {
+    lappend ordered $flop
+  }
+}
+
+foreach flop [concat $ordered $later] {
+  lassign $flop register d q
+  set points {}
+  set pack 0
+  set choice ""
+  if {[feeds_logic $q [list $q]]} {
+    set front [list $q]
+    set seen {}
+    while {[llength $front] > 0} {
+      set name [lindex $front 0]
+      set front [lrange $front 1 end]
+      if {$name in $seen} {
+        continue
+      }
+      lappend seen $name
+      if {[dict exists $wanted_at $name]} {
+        lappend points {*}[dict get $wanted_at $name]
+      }
+      if {[dict exists $consumers $name]} {
+        lappend front {*}[dict get $consumers $name]
+      }
+    }
+    set reason "by its loads"
+  } else {
+    set levels {}
+    cone_inputs $d 0 levels
+    set sources {}
+    dict for {name level} $levels {
+      if {[dict exists $arrival $name]} {
+        lappend sources [list [existing_driver $name] [dict get $arrival $name] $level $name]
+      }
+    }
+    set targets [q_targets $q]
+    set best ""
+    foreach inst [dict get $free $spare_flop] {
+      set spot [centre $inst]
+      set launch [expr {[clock_arrival $inst] + $stage_delay}]
+      set cost 0.0
+      # An input port one gate from D needs a hop of wire to the flop, or it misses hold at ff.
+      foreach source $sources {
+        lassign $source point time level name
+        set cost [expr {max($cost, $time + $level * $stage_delay + [wire_delay $point $spot])}]
+        if {$level <= 1 && [get_ports -quiet $name] ne "" && [distance $point $spot] < $hop_span} {
+          set cost 1e9
+        }
+      }
+      foreach name [dict keys $levels] {
+        if {[dict exists $placed_at $name] && [dict exists $d_of_q $name]} {
+          set cost [expr {max($cost, $launch + [dict get $levels $name] * $stage_delay + [wire_delay [dict get $placed_at $name] $spot])}]
+        }
+      }
+      foreach target $targets {
+        lassign $target where level
+        if {[llength $where] == 1 && [dict exists $placed_at $where]} {
+          set where [dict get $placed_at $where]
+        } elseif {[llength $where] != 2} {
+          continue
+        }
+        set cost [expr {max($cost, $launch + $level * $stage_delay + [wire_delay $spot $where])}]
+      }
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $inst $cost]
+      }
+    }
+    if {$best ne ""} {
+      set choice [lindex $best 0]
+      set reason [format "by timing, its later side reached by %.2f ns" [lindex $best 1]]
+      set pack 1
+    }
+  }
+  if {$choice eq "" && [llength $points] == 0} {
+    foreach {pin name} [expr {[dict exists $gate_of $d] ? [lindex [dict get $gate_of $d] 3] : {}}] {
+      if {[existing_driver $name] ne ""} {
+        lappend points [existing_driver $name]
+      }
+    }
+    set reason "by its inputs"
+  }
+  if {$choice eq "" && [llength $points] == 0} {
+    error "patch: register $register has no place to go by"
+  }
+  if {$choice ne ""} {
+    set inst $choice
+    dict set free $spare_flop [lsearch -all -inline -not -exact [dict get $free $spare_flop] $inst]
+  } else {
+    set inst [take_spare $spare_flop [mean_point $points]]
+  }
+  connect [$inst findITerm Q] [net_named $q]
+  dict set placed_at $q [centre $inst]
+  if {$pack} {
+    foreach name [cone_gates $d] {
+      if {![dict exists $held $name]} {
+        dict set held $name [centre $inst]
+      }
+    }
+  }
+  dict set used_by [$inst getName] "register $register"
+  dict set flop_d [$inst getName] $d
+  puts "eco: $register on [$inst getName] at [centre $inst], $reason"
+}
+
+# Gates: the cone of a flop placed by its D goes to the free spares nearest to that flop, the
+# gate that drives D first. Every other gate first goes to the free spare nearest to the pins that
+# it joins, in the patch's order, which puts a gate after those that drive it. A few passes then
+# move each of those to the spare nearest to its inputs' drivers and its loads, so that a cone
+# spread over clusters draws together. A spare flop's D does not pull its cone, which stays by its
+# inputs.
 proc gate_points {gate with_loads} {
   lassign $gate master out_pin out_name inputs
   set points {}
@@ -348,8 +552,17 @@ proc gate_points {gate with_loads} {
 }
 
 set assigned {}
+dict for {name point} $held {
+  set master [lindex [dict get $gate_of $name] 0]
+  set inst [take_spare $master $point]
+  dict set assigned $name $inst
+  dict set placed_at $name [centre $inst]
+}
 foreach gate $gates {
   lassign $gate master out_pin out_name inputs
+  if {[dict exists $held $out_name]} {
+    continue
+  }
   set points [gate_points $gate 0]
   if {[llength $points] == 0} {
     error "patch: gate for $out_name has no place to go by"
@@ -362,6 +575,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set moved 0
   foreach gate $gates {
     lassign $gate master out_pin out_name inputs
+    if {[dict exists $held $out_name]} {
+      continue
+    }
     set old [dict get $assigned $out_name]
     dict lappend free $master $old
     set inst [take_spare $master [mean_point [gate_points $gate 1]]]
@@ -406,27 +622,73 @@ foreach move $moves {
 }
 
 # Repeaters
-# A spare AND2 or OR2 with both inputs joined serves as a repeater. An existing net that gains
-# several loads takes them behind a repeater at their centre, so that its driver sees one more
-# pin. A net whose pins span more than the limit gets a chain of repeaters spaced along the way
-# to its far loads, the first beside a weak driver.
-proc take_repeater {point} {
+# A spare AND2 or OR2 with both inputs joined serves as a repeater.
+proc nearest_repeater {point} {
   set best ""
   foreach master $::repeater_masters {
-    if {![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
+    if {![dict exists $::free $master]} {
       continue
     }
     foreach inst [dict get $::free $master] {
       set d [distance [centre $inst] $point]
-      if {$best eq "" || $d < [lindex $best 1]} {
-        set best [list $master $d]
+      if {$best eq "" || $d < [lindex $best 2]} {
+        set best [list $master $inst $d]
       }
     }
   }
   if {$best eq ""} {
     error "no free spare is left for a repeater"
   }
-  return [take_spare [lindex $best 0] $point]
+  return $best
+}
+
+# The free repeater in reach of a far load that comes nearest to the driver
+proc repeater_toward {far_point source limit} {
+  set best ""
+  set reach [distance $far_point $source]
+  foreach master $::repeater_masters {
+    if {![dict exists $::free $master]} {
+      continue
+    }
+    foreach inst [dict get $::free $master] {
+      set spot [centre $inst]
+      set left [distance $spot $source]
+      if {[distance $spot $far_point] <= $limit && $left < $reach - 10.0 && ($best eq "" || $left < [lindex $best 2])} {
+        set best [list $master $inst $left]
+      }
+    }
+  }
+  return $best
+}
+
+# Failing that, the free repeater nearest a span's way along from the far load, if it is a fair
+# step nearer to the driver
+proc repeater_along {far_point source limit} {
+  set reach [distance $far_point $source]
+  set choice [nearest_repeater [along $far_point $source [expr {min(1.0, $limit / max($reach, 1.0))}]]]
+  set spot [centre [lindex $choice 1]]
+  if {[distance $spot $source] > $reach - $limit / 3 || [distance $spot $far_point] > 1.5 * $limit} {
+    return ""
+  }
+  return $choice
+}
+
+proc add_repeater {feed point {choice ""}} {
+  lassign [expr {$choice eq "" ? [nearest_repeater $point] : $choice}] master inst
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+  regsub -all {[][\\]+} [$feed getName] _ clean
+  set stem [string trimright [expr {[string match eco_* $clean] ? $clean : "eco_$clean"}] _]
+  regsub {_rep[0-9]+$} $stem {} stem
+  dict incr ::repeater_count $stem
+  set out [odb::dbNet_create $::block ${stem}_rep[dict get $::repeater_count $stem]]
+  foreach pin [dict get $::repeater_inputs $master] {
+    connect [$inst findITerm $pin] $feed
+  }
+  connect [$inst findITerm X] $out
+  regsub {^sky130_fd_sc_hd__} $master {} short
+  dict set ::used_by [$inst getName] "repeater $short -> [$out getName]"
+  incr ::repeaters
+  return $out
 }
 
 proc span {points} {
@@ -435,50 +697,26 @@ proc span {points} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc add_repeater {feed point name} {
-  set inst [take_repeater $point]
-  set out [odb::dbNet_create $::block $name]
-  connect [$inst findITerm A] $feed
-  connect [$inst findITerm B] $feed
-  connect [$inst findITerm X] $out
-  regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} short
-  dict set ::used_by [$inst getName] "repeater $short -> $name"
-  incr ::repeaters
-  return $out
-}
-
 proc along {from to fraction} {
   return [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
     [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
 }
 
-# Loads in groups that one repeater can reach, the farthest first
-proc load_groups {iterms source} {
-  set left [lsort -command [list by_distance $source] -decreasing $iterms]
-  set groups {}
-  while {[llength $left] > 0} {
-    set seed [centre [[lindex $left 0] getInst]]
-    set group {}
-    set rest {}
-    foreach iterm $left {
-      if {[distance [centre [$iterm getInst]] $seed] <= $::repeater_span / 2} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
-      }
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    lappend groups $group
-    set left $rest
   }
-  return $groups
+  return ""
 }
 
-proc by_distance {source a b} {
-  set d [expr {[distance [centre [$a getInst]] $source] - [distance [centre [$b getInst]] $source]}]
-  return [expr {$d < 0 ? -1 : ($d > 0 ? 1 : 0)}]
-}
-
+# Existing nets first hand their new loads to one repeater beside the driver. Each new net is
+# then split, its farthest loads first: a group of loads in reach of each other takes a
+# repeater at its centre, and a lone far load one at the span from it, until the driver's own
+# wire fits its span.
 set repeaters 0
+set repeater_count {}
 set queue [dict keys $new_loads]
 set visited {}
 while {[llength $queue] > 0} {
@@ -495,49 +733,71 @@ while {[llength $queue] > 0} {
   if {[llength $added] == 0} {
     continue
   }
-  set added_points [lmap iterm $added {centre [$iterm getInst]}]
-  set target [mean_point $added_points]
-  set existing [expr {![string match eco_* $name]}]
-  if {$existing && [llength $added] >= $fanout_buffered} {
-    regsub -all {[][\\]+} $name _ clean
-    set out [add_repeater $net $target eco_[string trimright $clean _]]
+  if {![string match eco_* $name]} {
+    set reach 0.0
+    foreach iterm $added {
+      set reach [expr {max($reach, [distance [centre [$iterm getInst]] $source])}]
+    }
+    if {[llength $added] <= 2 && $reach <= $near_span} {
+      continue
+    }
+    set out [add_repeater $net $source]
     foreach iterm $added {
       connect $iterm $out
     }
     lappend queue [$out getName]
     continue
   }
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set beside [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] in $weak_drivers}]
-  set limit [expr {$beside ? $weak_span : $repeater_span}]
-  if {[span [concat [list $source] $added_points]] <= $limit} {
-    continue
-  }
-  set far {}
-  foreach iterm $added {
-    if {$beside || [distance [centre [$iterm getInst]] $source] > $repeater_span / 2} {
-      lappend far $iterm
+  set driver [driver_iterm $net]
+  set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+  set limit [expr {[dict exists $drive_span $master] ? [dict get $drive_span $master] : 80.0}]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  for {set round 0} {$round < 24} {incr round} {
+    set points [concat [list $source] [lmap iterm $loads {centre [$iterm getInst]}]]
+    if {[span $points] <= $limit} {
+      break
     }
-  }
-  if {[llength $far] == 0} {
-    continue
-  }
-  regsub -all {[][\\]+} $name _ clean
-  set stem [string trimright [expr {[string match eco_* $clean] ? $clean : "eco_$clean"}] _]
-  set chain 0
-  foreach group [load_groups $far $source] {
-    set target [mean_point [lmap iterm $group {centre [$iterm getInst]}]]
-    set segments [expr {max(1, int(ceil([distance $source $target] / $repeater_span)))}]
-    set feed $net
-    incr chain
-    set suffix [expr {$chain > 1 ? "_$chain" : ""}]
-    for {set stage [expr {!$beside}]} {$stage < $segments} {incr stage} {
-      set feed [add_repeater $feed [along $source $target [expr {double($stage) / $segments}]] \
-        ${stem}_rep[expr {$stage + $beside}]$suffix]
+    set far ""
+    foreach iterm $loads {
+      set d [distance [centre [$iterm getInst]] $source]
+      if {$far eq "" || $d > [lindex $far 1]} {
+        set far [list $iterm $d]
+      }
     }
+    set far_point [centre [[lindex $far 0] getInst]]
+    set group {}
+    foreach iterm $loads {
+      if {[distance [centre [$iterm getInst]] $far_point] <= 0.75 * $limit} {
+        lappend group $iterm
+      }
+    }
+    if {[llength [lsort -unique [lmap iterm $group {$iterm getInst}]]] > 1} {
+      set target [mean_point [lmap iterm $group {centre [$iterm getInst]}]]
+      set choice [nearest_repeater $target]
+      # A repeater far from the group, or no nearer to the driver than its loads, would only add
+      # wire, so the group is then served from the spare nearest the driver in reach of it.
+      set spot [centre [lindex $choice 1]]
+      if {[distance $spot $target] > 0.6 * $limit || [distance $spot $source] >= [lindex $far 1] - 10.0} {
+        set choice [repeater_toward $far_point $source $limit]
+      }
+    } else {
+      set target $far_point
+      set choice [repeater_toward $far_point $source $limit]
+    }
+    if {$choice eq ""} {
+      set choice [repeater_along $far_point $source $limit]
+    }
+    if {$choice eq ""} {
+      break
+    }
+    set out [add_repeater $net $target $choice]
+    set repeater [[lindex [$out getITerms] 0] getInst]
     foreach iterm $group {
-      connect $iterm $feed
+      connect $iterm $out
     }
+    set loads [concat [lmap iterm $loads {expr {$iterm in $group ? [continue] : $iterm}}] \
+      [lmap pin [dict get $repeater_inputs [[$repeater getMaster] getName]] {$repeater findITerm $pin}]]
+    lappend queue [$out getName]
   }
 }
 puts "eco: $repeaters repeaters on long nets"
