@@ -26,7 +26,7 @@ revb-synth: $(REVB)/synth_reorder/synth.v $(REVB)/synth/synth.v
 
 # patch and layout of each step
 # Each step patches the one before: the reorder patches the base, and the backlog the reorder.
-REVB_PATCH_OPTIONS := --liberty $(CELL_LIB) --hold scan_en=0 --hold test_mode=0 --ignore 'scan_out*'
+REVB_PATCH_OPTIONS := --liberty $(CELL_LIB) --hold scan_en=0 --ignore 'scan_out*'
 REVB_ECO_INPUTS = flow/revb/eco.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS) $(KIT_CELL_LEF)
 
 # step, net stem, database patched, its netlist, its spare map, synthesized patched RTL
