@@ -603,6 +603,19 @@ class Model:
         return None
 
 
+class Assignment:
+    """One pattern with given leaf values, the rest 0."""
+
+    count = 1
+    mask = 1
+
+    def __init__(self, values):
+        self.values = values
+
+    def variable(self, key):
+        return self.values.get(key, 0)
+
+
 def simulate(model, patterns, driven=None):
     """Signatures of every net; driven gives nets that a patch drives and that have no cell yet."""
     mask = patterns.mask
@@ -814,6 +827,7 @@ class Patcher:
         self.rejected = []
         self.proved = 0
         self.unproved = 0
+        self.difference_proofs = 0
 
     def refresh(self):
         self.values = simulate(self.base, self.patterns, self.driven)
@@ -872,12 +886,60 @@ class Patcher:
             if candidate.startswith("1'b"):
                 result = (candidate, inverted)
                 break
+            if self.root_net(candidate) in self.base.netlist.ports:
+                candidate = self.port_buffer(candidate)
+                if candidate is None:
+                    continue
             verdict = self.confirm(net, candidate, inverted)
             if verdict:
                 result = (candidate, inverted)
                 break
         self.confirmed[net] = result
         return result
+
+    def root_net(self, net):
+        for _ in range(64):
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] != "=":
+                return net
+            net = driver[1]
+        raise Failure(f"alias loop at {net}")
+
+    def on_input_port(self, net):
+        return self.base.netlist.ports.get(self.root_net(net)) == "input"
+
+    def port_buffer(self, net):
+        """The net behind the buffer of a port: the buffer's output for an input port and its input
+        for an output port. A new load never goes on the port's own net, because it would meet the
+        pin with no buffer or pad between."""
+        root = self.root_net(net)
+        if self.base.netlist.ports.get(root) != "input":
+            driver = self.base.driver.get(root)
+            if driver is None or driver[0] == "=":
+                return None
+            cell = self.base.netlist.cells[driver[0]]
+            if repeater_polarity(cell) is not False:
+                return None
+            source = cell.pins.get(cell.type.inputs[0])
+            return None if source is None or self.root_net(source) in self.base.netlist.ports else source
+        stack = [root]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell_name, pin in sorted(self.base.loads.get(current, ())):
+                if cell_name == "=":
+                    stack.append(pin)
+                    continue
+                cell = self.base.netlist.cells[cell_name]
+                if cell_name in self.base.spares or repeater_polarity(cell) is not False:
+                    continue
+                out = cell.pins.get(next(iter(cell.type.outputs)))
+                if out is not None and not self.on_input_port(out):
+                    return out
+        return None
 
     def confirm(self, net, candidate, inverted):
         wanted = cone_leaves(self.patched, net)
@@ -1242,7 +1304,8 @@ class Patcher:
     def difference_patch(self, name, source):
         """A new D of the form (old D and not h) or g, where g is 1 where only the patched D is and
         h where only the old D is. Each is fitted on a few nets with an image, with don't-cares
-        where it may take either value, and is left to the mapping. Returns whether one was made."""
+        where it may take either value, and the result is proved equal to the patched D. A
+        counterexample joins the patterns and the fit is made again. Returns whether one was made."""
         base_cell = self.base.netlist.cells[name]
         old = base_cell.pins["D"]
         old_signature = self.values.get(old)
@@ -1251,29 +1314,67 @@ class Patcher:
             return False
         mask = self.mask
         candidates = self.difference_candidates(source, old)
+        nets = [net for net, _ in candidates]
+        signatures = [signature for _, signature in candidates]
+        width = self.patterns.count
+        for attempt in range(DIFFERENCE_ROUNDS):
+            fit = self.fit_difference(name, old, old_signature, wanted, nets, signatures, mask)
+            if fit is None:
+                return False
+            inputs, expression = fit
+            verdict, counterexample = self.prove_difference(source, inputs, expression)
+            if verdict:
+                break
+            if counterexample is None:
+                self.log(f"difference patch: {expression} for {name} cannot be proved, so it is not used")
+                return False
+            base_bits, patched_bits = self.counterexample_values(counterexample)
+            ones = sorted(leaf for leaf, value in counterexample.items() if value)
+            self.log(f"difference patch: {expression} over {', '.join(inputs)} differs from the patched D "
+                     f"where {len(ones)} of its {len(counterexample)} leaves are 1 ({', '.join(ones[:4])}"
+                     f"{', ...' if len(ones) > 4 else ''})")
+            old_signature |= base_bits.get(old, 0) << width
+            wanted |= patched_bits.get(source, 0) << width
+            signatures = [signature | base_bits.get(net, 0) << width for net, signature in zip(nets, signatures)]
+            width += 1
+            mask = (1 << width) - 1
+        else:
+            self.log(f"difference patch: no proved fit for {name} after {DIFFERENCE_ROUNDS} rounds")
+            return False
+        self.difference_proofs += 1
+        stem = re.sub(r"[^\w.]", "_", name.split("$")[0]).strip("_")
+        output = f"eco_{stem}_d"
+        self.functions.append({"output": output, "inputs": inputs, "expression": expression})
+        self.driven[output] = self.patched_values[source]
+        self.move(name, "D", output)
+        self.log(f"difference patch: {name}/D moves to {expression} over {', '.join(inputs)}, "
+                 f"proved equal to the patched D after {attempt + 1} fits")
+        return True
+
+    def fit_difference(self, name, old, old_signature, wanted, nets, signatures, mask):
         parts = {}
         for role, on, off in (("g", wanted & ~old_signature & mask, mask ^ wanted),
                               ("h", old_signature & ~wanted & mask, old_signature & wanted)):
             if not on:
                 continue
-            support = separate(on, off, [signature for _, signature in candidates])
+            support = separate(on, off, signatures)
             if support is None:
                 self.log(f"difference patch: no small support separates {role} of {name}")
-                return False
-            cubes, unseen = cover(on, off, [candidates[index][1] for index in support], mask)
-            parts[role] = ([candidates[index][0] for index in support], cubes)
-            self.log(f"difference patch: {role} of {name} on {', '.join(candidates[index][0] for index in support)}, "
+                return None
+            cubes, unseen = cover(on, off, [signatures[index] for index in support], mask)
+            parts[role] = ([nets[index] for index in support], cubes)
+            self.log(f"difference patch: {role} of {name} on {', '.join(nets[index] for index in support)}, "
                      f"{len(cubes)} cubes, {unseen} of {1 << len(support)} input values never simulated")
         inputs = [old]
         names = {}
 
         def sum_of_products(role):
-            nets, cubes = parts[role]
+            role_nets, cubes = parts[role]
             products = []
             for cube in cubes:
                 literals = []
                 for position, polarity in cube:
-                    net = nets[position]
+                    net = role_nets[position]
                     if net not in names:
                         names[net] = f"x{len(inputs)}"
                         inputs.append(net)
@@ -1286,13 +1387,72 @@ class Patcher:
             expression = f"(x0 & ~{sum_of_products('h')})"
         if "g" in parts:
             expression = f"({expression} | {sum_of_products('g')})"
-        stem = re.sub(r"[^\w.]", "_", name.split("$")[0]).strip("_")
-        output = f"eco_{stem}_d"
-        self.functions.append({"output": output, "inputs": inputs, "expression": expression})
-        self.driven[output] = wanted
-        self.move(name, "D", output)
-        self.log(f"difference patch: {name}/D moves to {expression} over {', '.join(inputs)}")
-        return True
+        return inputs, expression
+
+    def origins(self):
+        """The patched net and polarity behind each new net of the patch."""
+        found = {net: (target, inverted) for (target, inverted), net in self.outputs.items()}
+        for target, net in self.realized.items():
+            found.setdefault(net, (target, False))
+        return found
+
+    def prove_difference(self, source, inputs, expression):
+        """Whether the expression over the input nets equals the patched D on every value of the
+        registers, ports and macro pins, by a SAT miter: (True, None), (False, counterexample) or
+        (False, None) where it cannot be told. A new net stands for its patched cone, so that a
+        new register is a leaf on both sides."""
+        origin = self.origins()
+        cones = [(self.patched, source, False)]
+        for net in inputs:
+            cones.append((self.patched, *origin[net]) if net in origin else (self.base, net, False))
+        leaves = set()
+        gate_lists = []
+        for model, net, _ in cones:
+            found = cone_leaves(model, net)
+            if found is None:
+                return False, None
+            leaves |= found[0]
+            gate_lists.append(found[1])
+        if sum(len(gates) for gates in gate_lists) > SAT_GATES or self.proof_work is None:
+            return False, None
+        names = {leaf: f"l{index}" for index, leaf in enumerate(sorted(leaves))}
+        body = []
+        outputs = []
+        for index, ((model, net, inverted), gates) in enumerate(zip(cones, gate_lists)):
+            out = cone_verilog(model, net, gates, f"c{index}_", names, body)
+            outputs.append(f"~({out})" if inverted else f"({out})")
+        body += [f"  wire x{index} = {out};" for index, out in enumerate(outputs[1:])]
+        ports = ", ".join(list(names.values()) + ["differ"])
+        text = [f"module miter({ports});"] + [f"  input {leaf};" for leaf in names.values()] + ["  output differ;"]
+        text += body + [f"  assign differ = {outputs[0]} ^ {expression};", "endmodule"]
+        work = Path(self.proof_work)
+        work.mkdir(parents=True, exist_ok=True)
+        (work / "difference.v").write_text("\n".join(text) + "\n")
+        result = subprocess.run(["yosys", "-p", f"read_verilog {work / 'difference.v'}; proc; "
+                                 "sat -prove differ 0 -show-inputs -verify"], capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        (work / "difference.log").write_text(output)
+        if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS" in output:
+            return True, None
+        if "SAT proof finished - model found" not in output:
+            return False, None
+        by_port = {port: leaf for leaf, port in names.items()}
+        counterexample = {}
+        for line in output.splitlines():
+            match = re.match(r"\s+\\(l\d+)\s+(\d+)\s", line)
+            if match and match.group(1) in by_port:
+                counterexample[by_port[match.group(1)]] = int(match.group(2))
+        if len(counterexample) != len(names):
+            return False, None
+        return False, counterexample
+
+    def counterexample_values(self, counterexample):
+        """Every net of the patched netlist and of the netlist being patched on one input value."""
+        assignment = Assignment(counterexample)
+        patched_bits = simulate(self.patched, assignment)
+        driven = {net: patched_bits.get(target, 0) ^ int(inverted) for net, (target, inverted) in self.origins().items()}
+        base_bits = simulate(self.base, assignment, driven)
+        return base_bits, patched_bits
 
     def difference_candidates(self, source, old):
         """Nets of the patched D's fan-in that have a plain image, as (image, signature)."""
@@ -1472,6 +1632,7 @@ def prove_by_sat(left_model, left, left_gates, right_model, right, right_gates, 
 
 
 SAT_GATES = 20000
+DIFFERENCE_ROUNDS = 24
 
 
 def exhaustive(leaves):

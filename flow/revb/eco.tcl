@@ -182,6 +182,9 @@ proc driver_point {net} {
 
 # Spare cells and their tie nets are dont_touch, which is lifted for the edit alone.
 proc connect {iterm net} {
+  if {[$iterm isInputSignal] && [llength [$net getBTerms]] > 0} {
+    error "patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] would load port net [$net getName]"
+  }
   set inst [$iterm getInst]
   set old [$iterm getNet]
   set held [list $inst $net]
