@@ -8,7 +8,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all kit synth floorplan place ci-flow equiv equiv-synth equiv-flow early check-floorplan \
-	picture ci clean cts route gds views signoff signoff-revb check-spares check-clocks scan-shift reset-x own-checks FORCE
+	picture ci clean cts route gds views signoff signoff-revb release check-spares check-clocks scan-shift reset-x own-checks FORCE
 
 BUILD ?= build
 OUT := $(BUILD)/drs
@@ -302,6 +302,14 @@ signoff-revb: revb-route revb-gds revb-views
 	@status=0; \
 	signoff run signoff/drs_revb.toml --out $(BUILD)/signoff/drs_revb -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for step in revb-check revb-equiv revb-xor revb-own-checks; do $(MAKE) $$step || status=1; done; \
+	exit $$status
+
+# The release bars, on both configurations. A release compares with runs/signoff.csv, so
+# make signoff SIGNOFF_FLAGS=--record comes first, in a run of its own.
+release: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) revb-route revb-gds revb-views
+	@status=0; \
+	signoff run signoff/drs.toml --release --out $(BUILD)/signoff/drs.release -j $(THREADS) || status=1; \
+	signoff run signoff/drs_revb.toml --release --out $(BUILD)/signoff/drs_revb.release -j $(THREADS) || status=1; \
 	exit $$status
 
 # revision B and the reports have makefiles of their own
