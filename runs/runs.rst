@@ -18,11 +18,14 @@ r03    cf0e5c1                   signoff   +0.391    0.000     +0.072    0      
 r04    1f91c20                   signoff   +0.401    0.000     +0.087    0          0      363,556      r04_signoff
 r05    ecc4b3b                   signoff   +0.400    0.000     +0.101    0          0      363,866      r05_signoff
 r06    d2c4a08                   signoff   +0.400    0.000     +0.101    0          0      363,866      r06_signoff
+r07    9614c0e                   release   +0.400    0.000     +0.101    0          0      363,866      r07_release
+r08    61f9b6c (revision B)      signoff   +0.404    0.000     +0.101    0          0      363,866      r08_revb_signoff
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
 marker, both pending then), r04 ``SIGNOFF FAIL`` (two pins 8 and 9 ps over the
 slew limit at ss), r05 and r06 ``SIGNOFF PASS``. r06 adds the outline goal and
 the worst path of each class, the respin touch points and the SRAM read
-margin; its layout and figures equal r05's. Each record holds the excerpts of its
+margin; its layout and figures equal r05's. r07 passes the release bars on the
+base. r08 is revision B's first sign-off, ``SIGNOFF OPEN`` with only electrical open (slew and load on spare cells, pending). Each record holds the excerpts of its
 reports and the layout picture.

@@ -15,3 +15,19 @@ drs,setup_slack_ns,0.400016
 drs,synth_cells,18760
 drs,timed_endpoints,29437
 drs,wire_length_um,2.49285e+06
+drs_revb,bench_mpps,19.501
+drs_revb,bench_window_end_ns,342582
+drs_revb,bench_window_start_ns,188742
+drs_revb,cell_area_um2,363866
+drs_revb,core_area_um2,5.1621e+06
+drs_revb,die_area_um2,5.28078e+06
+drs_revb,excepted_endpoints,370
+drs_revb,exceptions,11
+drs_revb,hold_slack_ns,0.101424
+drs_revb,max_delays_ns,12
+drs_revb,period_ns,12.82
+drs_revb,power_mw,83.4369
+drs_revb,setup_slack_ns,0.403547
+drs_revb,synth_cells,18629
+drs_revb,timed_endpoints,29443
+drs_revb,wire_length_um,2.50505e+06
