@@ -2498,6 +2498,16 @@ def check(args):
         added = len(spares_after - spares_before)
         print(f"spares: {len(spares_before)} in use before, {len(spares_after)} after; the patch has {wanted} "
               f"gates and flops, and the layout added {repeaters} repeaters all told")
+        # A gate of the patch takes one spare, or four when a mux2 is built from a cluster's gates
+        # ("gate mux2_1 -> NET by PART"): the new gate rows must name each gate of the patch once.
+        new_rows = [row for row in rows if row["instance"] in spares_after - spares_before]
+        gate_rows = [row for row in new_rows if row["used"].startswith("gate ")]
+        outputs = {row["used"].split(" -> ", 1)[1].split(" by ", 1)[0] for row in gate_rows}
+        built = len(gate_rows) - len(outputs)
+        if len(outputs) != records.count("gate"):
+            failures.append(f"spares: the map names {len(outputs)} gate outputs, the patch has "
+                            f"{records.count('gate')} gates")
+        wanted += built
         if spares_before - spares_after:
             failures.append(f"spares: {len(spares_before - spares_after)} spare cells in use before are free now")
         new_repeaters = sum(1 for row in rows if row["used"].startswith("repeater ")

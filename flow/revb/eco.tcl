@@ -11,22 +11,51 @@ set_propagated_clock [all_clocks]
 set_corner_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+# The slow corner by the kit's extraction of the routed database, in a session of its own as
+# extraction needs, so that the slews and loads of the existing nets are the sign-off's
+set base_spef $::env(DRS_ECO_RESULT)_base_$slow_corner.spef
+set ::env(DRS_CORNER) $slow_corner
+set ::env(DRS_EXTRACT_DB) $::env(DRS_ECO_DB)
+set ::env(DRS_EXTRACT_SPEF) $base_spef
+exec [info nameofexecutable] -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+unset ::env(DRS_CORNER)
+read_spef -corner $slow_corner $base_spef
+file delete $base_spef
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set result $::env(DRS_ECO_RESULT)
 set key [file tail $result]
 
-# Wire that each spare type drives at most, so that its slew at ss stays under about 0.6 ns on the
-# router's extraction. Longer nets take repeaters. An existing driver gains one pin only: new loads
-# go behind a repeater in the nearest cluster, unless they are one or two pins in reach of it.
+# Wire that each spare type drives at most, summed over the net's tree, so that its slew at ss
+# stays under about 0.6 ns on the router's extraction. Longer nets take repeaters. An existing
+# driver is judged by its own slew and load instead (below).
 set drive_span {
-  sky130_fd_sc_hd__and2_1 200 sky130_fd_sc_hd__or2_1 200 sky130_fd_sc_hd__sdfxtp_1 200
-  sky130_fd_sc_hd__mux2_1 200 sky130_fd_sc_hd__nand2_1 120 sky130_fd_sc_hd__inv_1 120 sky130_fd_sc_hd__nor2_1 90
+  sky130_fd_sc_hd__and2_1 220 sky130_fd_sc_hd__or2_1 220 sky130_fd_sc_hd__sdfxtp_1 180
+  sky130_fd_sc_hd__mux2_1 220 sky130_fd_sc_hd__nand2_1 130 sky130_fd_sc_hd__inv_1 170 sky130_fd_sc_hd__nor2_1 100
 }
-set near_span 160.0
-set repeater_masters {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1}
-set repeater_inputs {sky130_fd_sc_hd__and2_1 {A B} sky130_fd_sc_hd__or2_1 {A B}}
+# a load pin counts as this much wire (about 2.5 fF)
+set pin_wire 15.0
+# A repeater is one non-inverting spare with its data inputs joined (a mux2 keeps its select on
+# the tie, so that both of its data inputs pass the same value), or two inverting spares of one
+# cluster in series. A pair is slower and weaker, so it counts as if it stood further away.
+set repeater_masters {sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1 sky130_fd_sc_hd__mux2_1}
+set repeater_inputs {
+  sky130_fd_sc_hd__and2_1 {A B} sky130_fd_sc_hd__or2_1 {A B} sky130_fd_sc_hd__mux2_1 {A0 A1}
+  sky130_fd_sc_hd__inv_1 {A} sky130_fd_sc_hd__nand2_1 {A B} sky130_fd_sc_hd__nor2_1 {A B}
+}
+set repeater_outputs {
+  sky130_fd_sc_hd__and2_1 X sky130_fd_sc_hd__or2_1 X sky130_fd_sc_hd__mux2_1 X
+  sky130_fd_sc_hd__inv_1 Y sky130_fd_sc_hd__nand2_1 Y sky130_fd_sc_hd__nor2_1 Y
+}
+# pairs as first stage and driving stage, the strongest driver first
+set repeater_pairs {
+  {sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1} {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__inv_1}
+  {sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nand2_1} {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__nand2_1}
+}
+set pair_penalty 150.0
+# A mux2 serves as a repeater first, since later logic wants the and2 and or2 gates more.
+set repeater_penalty {sky130_fd_sc_hd__and2_1 60.0 sky130_fd_sc_hd__or2_1 60.0}
 
 # Spare map
 set channel [open $::env(DRS_ECO_SPARES)]
@@ -266,6 +295,36 @@ foreach gate $gates {
   }
 }
 
+# Slew at the driver and load of each existing net that gains loads, before any edit
+set wire_cap [expr {0.000132 * 1.2}]
+set pin_cap 0.0025
+set slew_target 0.6
+set base_load {}
+proc note_base_net {name} {
+  if {[dict exists $::base_load $name] || [string match 1'b* $name] || [string match eco_* $name]} {
+    return
+  }
+  set sta_net [get_nets -quiet $name]
+  if {$sta_net eq ""} {
+    return
+  }
+  set slew 0.0
+  foreach sta_pin [get_pins -quiet -of_objects $sta_net] {
+    if {[get_property $sta_pin direction] eq "output"} {
+      set slew [expr {max($slew, [get_property $sta_pin slew_max])}]
+    }
+  }
+  dict set ::base_load $name [list $slew [get_property $sta_net capacitance]]
+}
+foreach gate $gates {
+  foreach {pin name} [lindex $gate 3] {
+    note_base_net $name
+  }
+}
+foreach move $moves {
+  note_base_net [lindex $move 3]
+}
+
 set gate_of {}
 set consumers {}
 foreach gate $gates {
@@ -315,48 +374,52 @@ proc on_register {inst} {
   return 0
 }
 
-# Where each new net is wanted: the cells whose loads move onto it
+# Where each new net is wanted: the cells whose loads move onto it, and by when each must be
+# reached there: its arrival on the net that it leaves plus its slack, in the base
 set wanted_at {}
-set moved_to {}
+set wanted_by {}
 foreach move $moves {
   lassign $move instance pin from to
   set inst [$block findInst $instance]
   if {$inst eq "NULL"} {
     error "patch: instance $instance is not in the database"
   }
+  set required ""
+  set full [string map {\\ {}} "[$inst getName]/$pin"]
+  set sta_net [get_nets -quiet $from]
+  foreach sta_pin [expr {$sta_net eq "" ? {} : [get_pins -quiet -of_objects $sta_net]}] {
+    if {[string map {\\ {}} [get_full_name $sta_pin]] eq $full} {
+      set slack [get_property $sta_pin slack_max]
+      set time [get_property $sta_pin arrival_max]
+      if {[string is double -strict $slack] && [string is double -strict $time] && abs($slack) < 1e6} {
+        set required [expr {$time + $slack}]
+      }
+    }
+  }
+  puts "eco: load $full moves to $to, [expr {$required eq "" ? "untimed" : [format "wanted by %.2f ns" $required]}]"
   dict lappend wanted_at $to [centre $inst]
-  dict lappend moved_to $to $inst
+  dict lappend wanted_by $to [list [centre $inst] $required]
 }
 
-# Whether a new register's Q reaches existing logic other than register inputs in the same cycle
-proc feeds_logic {name seen} {
-  if {[dict exists $::moved_to $name]} {
-    foreach inst [dict get $::moved_to $name] {
-      if {![on_register $inst]} {
-        return 1
-      }
-    }
-  }
-  if {[dict exists $::consumers $name]} {
-    foreach consumer [dict get $::consumers $name] {
-      if {$consumer ni $seen && [feeds_logic $consumer [concat $seen [list $consumer]]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# Spare flops first, as their outputs feed the gates. A flop whose Q feeds existing logic sits by
-# those loads, and its D cone has the whole cycle to reach it. Any other flop goes to the free
-# spare flop where the later of its D and its Q loads is reached earliest. That estimate counts
-# the existing inputs' arrivals, a stage a gate, and a repeater stage a hop of wire.
+# Spare flops first, as their outputs feed the gates. Each goes to the free spare flop where the
+# worse of its two sides has the most time to spare: its D, by the arrivals of the existing
+# inputs of its cone, against the capture edge; its Q, by its launch, against the time by which
+# each moved load or new flop that it reaches wants it. The estimate counts a stage a gate, and a
+# repeater stage a hop of wire.
 set stage_delay 0.6
 set hop_span 150.0
 set hop_delay 0.8
+set clock_to_q 0.8
+set setup_allowance 1.0
+set place_margin 1.5
+set period [get_property [lindex [all_clocks] 0] period]
+foreach clock [all_clocks] {
+  if {[get_full_name $clock] eq "clk_core"} {
+    set period [get_property $clock period]
+  }
+}
 set placed_at {}
 set flop_d {}
-set held {}
 set d_of_q {}
 foreach flop $flops {
   dict set d_of_q [lindex $flop 2] [lindex $flop 1]
@@ -366,7 +429,8 @@ proc wire_delay {a b} {
   return [expr {[distance $a $b] / $::hop_span * $::hop_delay}]
 }
 
-# Places that a Q reaches, with the gate levels on the way: moved loads and other new flops
+# Places that a Q reaches, with the gate levels on the way and the time wanted there (empty for
+# another new flop, whose capture edge counts): moved loads and other new flops
 proc q_targets {q} {
   set targets {}
   set front [list [list $q 0]]
@@ -378,14 +442,17 @@ proc q_targets {q} {
       continue
     }
     lappend seen $name
-    if {[dict exists $::wanted_at $name]} {
-      foreach point [dict get $::wanted_at $name] {
-        lappend targets [list $point $level]
+    if {[dict exists $::wanted_by $name]} {
+      foreach entry [dict get $::wanted_by $name] {
+        lassign $entry point required
+        if {$required ne ""} {
+          lappend targets [list $point $level $required]
+        }
       }
     }
     foreach {other d} $::d_of_q {
       if {$d eq $name && $other ne $q} {
-        lappend targets [list $other $level]
+        lappend targets [list $other $level ""]
       }
     }
     if {[dict exists $::consumers $name]} {
@@ -397,8 +464,9 @@ proc q_targets {q} {
   return $targets
 }
 
+# the rising edge's arrival at a flop's clock pin (arrival_max takes the later, falling edge)
 proc clock_arrival {inst} {
-  set time [get_property [get_pins [$inst getName]/CLK] arrival_max]
+  set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   return [expr {$time eq "" ? 0.0 : $time}]
 }
 
@@ -421,113 +489,99 @@ foreach flop $flops {
   }
 }
 
+set capture_of {}
+set d_spot {}
 foreach flop [concat $ordered $later] {
   lassign $flop register d q
-  set points {}
-  set pack 0
-  set choice ""
-  if {[feeds_logic $q [list $q]]} {
-    set front [list $q]
-    set seen {}
-    while {[llength $front] > 0} {
-      set name [lindex $front 0]
-      set front [lrange $front 1 end]
-      if {$name in $seen} {
-        continue
-      }
-      lappend seen $name
-      if {[dict exists $wanted_at $name]} {
-        lappend points {*}[dict get $wanted_at $name]
-      }
-      if {[dict exists $consumers $name]} {
-        lappend front {*}[dict get $consumers $name]
+  set levels {}
+  cone_inputs $d 0 levels
+  set sources {}
+  dict for {name level} $levels {
+    if {[dict exists $arrival $name]} {
+      lappend sources [list [existing_driver $name] [dict get $arrival $name] $level $name]
+    }
+  }
+  set targets [q_targets $q]
+  set best ""
+  set spots {}
+  foreach inst [dict get $free $spare_flop] {
+    set spot [centre $inst]
+    set capture [clock_arrival $inst]
+    set launch [expr {$capture + $clock_to_q}]
+    set due [expr {$capture + $period - $setup_allowance}]
+    set late -1e9
+    # An input port one gate from D needs a hop of wire to the flop, or it misses hold at ff.
+    foreach source $sources {
+      lassign $source point time level name
+      set late [expr {max($late, $time + $level * $stage_delay + [wire_delay $point $spot] - $due)}]
+      if {$level <= 1 && [get_ports -quiet $name] ne "" && [distance $point $spot] < $hop_span} {
+        set late 1e9
       }
     }
-    set reason "by its loads"
-  } else {
-    set levels {}
-    cone_inputs $d 0 levels
-    set sources {}
-    dict for {name level} $levels {
-      if {[dict exists $arrival $name]} {
-        lappend sources [list [existing_driver $name] [dict get $arrival $name] $level $name]
+    foreach name [dict keys $levels] {
+      if {[dict exists $placed_at $name] && [dict exists $d_of_q $name]} {
+        set late [expr {max($late, [dict get $capture_of $name] + $clock_to_q + [dict get $levels $name] * $stage_delay \
+          + [wire_delay [dict get $placed_at $name] $spot] - $due)}]
       }
     }
-    set targets [q_targets $q]
-    set best ""
-    foreach inst [dict get $free $spare_flop] {
-      set spot [centre $inst]
-      set launch [expr {[clock_arrival $inst] + $stage_delay}]
-      set cost 0.0
-      # An input port one gate from D needs a hop of wire to the flop, or it misses hold at ff.
-      foreach source $sources {
-        lassign $source point time level name
-        set cost [expr {max($cost, $time + $level * $stage_delay + [wire_delay $point $spot])}]
-        if {$level <= 1 && [get_ports -quiet $name] ne "" && [distance $point $spot] < $hop_span} {
-          set cost 1e9
-        }
-      }
-      foreach name [dict keys $levels] {
-        if {[dict exists $placed_at $name] && [dict exists $d_of_q $name]} {
-          set cost [expr {max($cost, $launch + [dict get $levels $name] * $stage_delay + [wire_delay [dict get $placed_at $name] $spot])}]
-        }
-      }
-      foreach target $targets {
-        lassign $target where level
-        if {[llength $where] == 1 && [dict exists $placed_at $where]} {
-          set where [dict get $placed_at $where]
-        } elseif {[llength $where] != 2} {
+    set q_late -1e9
+    foreach target $targets {
+      lassign $target where level required
+      if {[llength $where] == 1} {
+        if {![dict exists $placed_at $where]} {
           continue
         }
-        set cost [expr {max($cost, $launch + $level * $stage_delay + [wire_delay $spot $where])}]
+        set required [expr {[dict get $capture_of $where] + $period - $setup_allowance}]
+        set where [dict get $placed_at $where]
       }
-      if {$best eq "" || $cost < [lindex $best 1]} {
-        set best [list $inst $cost]
+      set q_late [expr {max($q_late, $launch + $level * $stage_delay + [wire_delay $spot $where] - $required)}]
+    }
+    set worse [expr {max($late, $q_late)}]
+    set wire 0.0
+    foreach source $sources {
+      set wire [expr {$wire + [distance [lindex $source 0] $spot]}]
+    }
+    foreach target $targets {
+      set where [lindex $target 0]
+      if {[llength $where] == 1} {
+        set where [expr {[dict exists $placed_at $where] ? [dict get $placed_at $where] : $spot}]
       }
+      set wire [expr {$wire + [distance $spot $where]}]
     }
-    if {$best ne ""} {
-      set choice [lindex $best 0]
-      set reason [format "by timing, its later side reached by %.2f ns" [lindex $best 1]]
-      set pack 1
+    lappend spots [list $inst $worse $late $q_late $wire]
+  }
+  # Of the spots that leave the margin on both sides, the one with the least wire to its inputs
+  # and loads, since each long net takes repeaters; failing that, the one with the most to spare
+  foreach spot $spots {
+    if {[lindex $spot 1] <= -$place_margin && ($best eq "" || [lindex $spot 4] < [lindex $best 4])} {
+      set best $spot
     }
   }
-  if {$choice eq "" && [llength $points] == 0} {
-    foreach {pin name} [expr {[dict exists $gate_of $d] ? [lindex [dict get $gate_of $d] 3] : {}}] {
-      if {[existing_driver $name] ne ""} {
-        lappend points [existing_driver $name]
-      }
+  foreach spot $spots {
+    if {$best eq "" || ([lindex $best 1] > -$place_margin && [lindex $spot 1] < [lindex $best 1])} {
+      set best $spot
     }
-    set reason "by its inputs"
   }
-  if {$choice eq "" && [llength $points] == 0} {
-    error "patch: register $register has no place to go by"
+  if {$best eq ""} {
+    error "patch: no free spare flop is left for $register"
   }
-  if {$choice ne ""} {
-    set inst $choice
-    dict set free $spare_flop [lsearch -all -inline -not -exact [dict get $free $spare_flop] $inst]
-  } else {
-    set inst [take_spare $spare_flop [mean_point $points]]
-  }
+  set inst [lindex $best 0]
+  dict set free $spare_flop [lsearch -all -inline -not -exact [dict get $free $spare_flop] $inst]
+  set reason [format "by timing, %.2f ns to spare at D and %.2f ns at its loads by estimate, %.0f um of wire" \
+    [expr {-[lindex $best 2]}] [expr {-[lindex $best 3]}] [lindex $best 4]]
+  dict set capture_of $q [clock_arrival $inst]
   connect [$inst findITerm Q] [net_named $q]
   dict set placed_at $q [centre $inst]
-  if {$pack} {
-    foreach name [cone_gates $d] {
-      if {![dict exists $held $name]} {
-        dict set held $name [centre $inst]
-      }
-    }
-  }
+  dict set d_spot $d [centre $inst]
   dict set used_by [$inst getName] "register $register"
   dict set flop_d [$inst getName] $d
   puts "eco: $register on [$inst getName] at [centre $inst], $reason"
 }
 
-# Gates: the cone of a flop placed by its D goes to the free spares nearest to that flop, the
-# gate that drives D first. Every other gate first goes to the free spare nearest to the pins that
-# it joins, in the patch's order, which puts a gate after those that drive it. A few passes then
-# move each of those to the spare nearest to its inputs' drivers and its loads, so that a cone
-# spread over clusters draws together. A spare flop's D does not pull its cone, which stays by its
-# inputs.
+# Gates: each first goes to the free spare nearest to the pins that it joins, in the patch's order,
+# which puts a gate after those that drive it. A few passes then move each to the spare nearest to
+# its inputs' drivers and its loads, a new flop's place counting as the load of the gate that
+# drives its D, so that a cone spread over clusters draws together.
 proc gate_points {gate with_loads} {
   lassign $gate master out_pin out_name inputs
   set points {}
@@ -544,6 +598,9 @@ proc gate_points {gate with_loads} {
   if {[dict exists $::wanted_at $out_name]} {
     lappend points {*}[dict get $::wanted_at $out_name]
   }
+  if {$with_loads && [dict exists $::d_spot $out_name]} {
+    lappend points [dict get $::d_spot $out_name]
+  }
   if {$with_loads && [dict exists $::consumers $out_name]} {
     foreach consumer [dict get $::consumers $out_name] {
       if {[dict exists $::placed_at $consumer]} {
@@ -554,41 +611,80 @@ proc gate_points {gate with_loads} {
   return $points
 }
 
-set assigned {}
-dict for {name point} $held {
-  set master [lindex [dict get $gate_of $name] 0]
-  set inst [take_spare $master $point]
-  dict set assigned $name $inst
-  dict set placed_at $name [centre $inst]
+# A mux2 may also be built from four gates of one cluster, X = A1.S + A0.!S as
+# or2(and2(A1, S), nor2(S, inv(A0))), since each cluster has one mux2 only: a mux tree then
+# fits in half the clusters. A built mux is slower and takes the and2 and or2 that repeaters and
+# later logic want, so it counts as if it stood 1 mm further away: it serves only where no mux2
+# is left in reach.
+set mux_master sky130_fd_sc_hd__mux2_1
+set mux_parts {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1}
+set built_mux_penalty 1000.0
+
+proc take_gate {master point} {
+  if {$master ne $::mux_master} {
+    return [list [take_spare $master $point]]
+  }
+  set best ""
+  foreach inst [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
+    set d [distance [centre $inst] $point]
+    if {$best eq "" || $d < [lindex $best 1]} {
+      set best [list [list $inst] $d]
+    }
+  }
+  set by_cluster {}
+  foreach part $::mux_parts {
+    foreach inst [expr {[dict exists $::free $part] ? [dict get $::free $part] : {}}] {
+      dict set by_cluster [dict get $::cluster_of [$inst getName]] $part $inst
+    }
+  }
+  dict for {cluster cells} $by_cluster {
+    if {[dict size $cells] == [llength $::mux_parts]} {
+      set insts [lmap part $::mux_parts {dict get $cells $part}]
+      set d [expr {[distance [centre [lindex $insts end]] $point] + $::built_mux_penalty}]
+      if {$best eq "" || $d < [lindex $best 1]} {
+        set best [list $insts $d]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare $master is left, nor the gates to build one"
+  }
+  foreach inst [lindex $best 0] {
+    set part [[$inst getMaster] getName]
+    dict set ::free $part [lsearch -all -inline -not -exact [dict get $::free $part] $inst]
+  }
+  return [lindex $best 0]
 }
+
+proc release_gate {insts} {
+  foreach inst $insts {
+    dict lappend ::free [[$inst getMaster] getName] $inst
+  }
+}
+
+set assigned {}
 foreach gate $gates {
   lassign $gate master out_pin out_name inputs
-  if {[dict exists $held $out_name]} {
-    continue
-  }
   set points [gate_points $gate 0]
   if {[llength $points] == 0} {
     error "patch: gate for $out_name has no place to go by"
   }
-  set inst [take_spare $master [mean_point $points]]
-  dict set assigned $out_name $inst
-  dict set placed_at $out_name [centre $inst]
+  set insts [take_gate $master [mean_point $points]]
+  dict set assigned $out_name $insts
+  dict set placed_at $out_name [centre [lindex $insts end]]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   set moved 0
   foreach gate $gates {
     lassign $gate master out_pin out_name inputs
-    if {[dict exists $held $out_name]} {
-      continue
-    }
     set old [dict get $assigned $out_name]
-    dict lappend free $master $old
-    set inst [take_spare $master [mean_point [gate_points $gate 1]]]
-    if {$inst ne $old} {
+    release_gate $old
+    set insts [take_gate $master [mean_point [gate_points $gate 1]]]
+    if {$insts ne $old} {
       incr moved
     }
-    dict set assigned $out_name $inst
-    dict set placed_at $out_name [centre $inst]
+    dict set assigned $out_name $insts
+    dict set placed_at $out_name [centre [lindex $insts end]]
   }
   puts "eco: placement pass [expr {$pass + 1}], $moved gates moved"
   if {$moved == 0} {
@@ -596,17 +692,281 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# Then passes move each gate to the free place, in reach of where it stands, that most shortens
+# the nets that it joins, each net counted by the minimum spanning tree of its driver and its new
+# loads: gates that share an input, such as the selects of a mux tree, draw together, and fewer
+# nets need repeaters.
+set wire_reach 350.0
+
+proc mst_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set best [lrepeat $count 1e12]
+  set inside [lrepeat $count 0]
+  lset best 0 0.0
+  set total 0.0
+  for {set round 0} {$round < $count} {incr round} {
+    set pick -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $inside $i] && ($pick < 0 || [lindex $best $i] < [lindex $best $pick])} {
+        set pick $i
+      }
+    }
+    lset inside $pick 1
+    set total [expr {$total + [lindex $best $pick]}]
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $inside $i]} {
+        set d [distance [lindex $points $pick] [lindex $points $i]]
+        if {$d < [lindex $best $i]} {
+          lset best $i $d
+        }
+      }
+    }
+  }
+  return $total
+}
+
+# The driver and the new loads of a net that the patch joins
+proc patch_net_points {name} {
+  set points {}
+  if {[dict exists $::placed_at $name]} {
+    lappend points [dict get $::placed_at $name]
+  } elseif {![string match 1'b* $name] && [existing_driver $name] ne ""} {
+    lappend points [existing_driver $name]
+  }
+  if {[dict exists $::consumers $name]} {
+    foreach consumer [dict get $::consumers $name] {
+      if {[dict exists $::placed_at $consumer]} {
+        lappend points [dict get $::placed_at $consumer]
+      }
+    }
+  }
+  if {[dict exists $::d_spot $name]} {
+    lappend points [dict get $::d_spot $name]
+  }
+  if {[dict exists $::wanted_at $name]} {
+    lappend points {*}[dict get $::wanted_at $name]
+  }
+  return $points
+}
+
+proc gate_wire {gate} {
+  lassign $gate master out_pin out_name inputs
+  set total [mst_length [patch_net_points $out_name]]
+  foreach {pin name} $inputs {
+    if {![string match 1'b* $name]} {
+      set total [expr {$total + [mst_length [patch_net_points $name]]}]
+    }
+  }
+  return $total
+}
+
+proc gate_options {master point} {
+  set options {}
+  foreach inst [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
+    if {[distance [centre $inst] $point] <= $::wire_reach} {
+      lappend options [list $inst]
+    }
+  }
+  if {$master eq $::mux_master} {
+    set by_cluster {}
+    foreach part $::mux_parts {
+      foreach inst [expr {[dict exists $::free $part] ? [dict get $::free $part] : {}}] {
+        dict set by_cluster [dict get $::cluster_of [$inst getName]] $part $inst
+      }
+    }
+    dict for {cluster cells} $by_cluster {
+      if {[dict size $cells] == [llength $::mux_parts]} {
+        set insts [lmap part $::mux_parts {dict get $cells $part}]
+        if {[distance [centre [lindex $insts end]] $point] <= $::wire_reach} {
+          lappend options $insts
+        }
+      }
+    }
+  }
+  return $options
+}
+
+proc claim_gate {insts} {
+  foreach inst $insts {
+    set part [[$inst getMaster] getName]
+    dict set ::free $part [lsearch -all -inline -not -exact [dict get $::free $part] $inst]
+  }
+}
+
+# The search: a seeded annealing over moves of a gate to a free place and swaps of two gates of
+# one master, on the sum of the nets' trees, a built mux counted longer. It repeats exactly.
+proc slot_cost {insts} {
+  return [expr {[llength $insts] > 1 ? $::built_mux_penalty : 0.0}]
+}
+proc patch_cost {} {
+  set names {}
+  foreach gate $::gates {
+    lassign $gate master out_pin out_name inputs
+    dict set names $out_name 1
+    foreach {pin name} $inputs {
+      if {![string match 1'b* $name]} {
+        dict set names $name 1
+      }
+    }
+  }
+  set total 0.0
+  foreach name [dict keys $names] {
+    set points [patch_net_points $name]
+    set length [mst_length $points]
+    set total [expr {$total + $length * [drive_weight $name]}]
+    # a gate's output beyond its span needs a repeater, which may not be free nearby
+    if {[dict exists $::gate_of $name]} {
+      set master [lindex [dict get $::gate_of $name] 0]
+      if {[dict exists $::drive_span $master] && [dict get $::drive_span $master] < $::cluster_pitch && \
+          $length + $::pin_wire * ([llength $points] - 1) > [dict get $::drive_span $master]} {
+        set total [expr {$total + $::over_span_cost}]
+      }
+    }
+  }
+  foreach gate $::gates {
+    set total [expr {$total + [slot_cost [dict get $::assigned [lindex $gate 2]]]}]
+  }
+  return $total
+}
+# Only a gate too weak to reach the next cluster pays for its net beyond its span.
+set over_span_cost 150.0
+set cluster_pitch 140.0
+# A net's wire counts more behind a weak driver: a strong gate's span over the driver's own
+proc drive_weight {name} {
+  if {![dict exists $::gate_of $name]} {
+    return 1.0
+  }
+  set master [lindex [dict get $::gate_of $name] 0]
+  return [expr {[dict exists $::drive_span $master] ? 220.0 / [dict get $::drive_span $master] : 1.0}]
+}
+proc place_gate {name insts} {
+  dict set ::assigned $name $insts
+  dict set ::placed_at $name [centre [lindex $insts end]]
+}
+
+expr {srand(20261224)}
+set options_of {}
 foreach gate $gates {
   lassign $gate master out_pin out_name inputs
-  set inst [dict get $assigned $out_name]
-  set point [centre $inst]
-  foreach {pin name} $inputs {
-    connect [$inst findITerm $pin] [net_named $name $point]
-  }
-  connect [$inst findITerm $out_pin] [net_named $out_name]
-  regsub {^sky130_fd_sc_hd__} $master {} short
-  dict set used_by [$inst getName] "gate $short -> $out_name"
+  release_gate [dict get $assigned $out_name]
+  dict set options_of $out_name [gate_options $master [centre [lindex [dict get $assigned $out_name] end]]]
+  claim_gate [dict get $assigned $out_name]
 }
+set cost [patch_cost]
+set start_cost $cost
+set best_cost $cost
+set best_assigned $assigned
+set steps 6000
+for {set step 0} {$step < $steps} {incr step} {
+  set temperature [expr {60.0 * pow(0.01, double($step) / $steps)}]
+  set gate [lindex $gates [expr {int(rand() * [llength $gates])}]]
+  lassign $gate master out_pin out_name inputs
+  set old [dict get $assigned $out_name]
+  if {rand() < 0.5} {
+    # swap with another gate of the master
+    set others [lmap other $gates {expr {[lindex $other 0] eq $master && [lindex $other 2] ne $out_name ? [lindex $other 2] : [continue]}}]
+    if {[llength $others] == 0} {
+      continue
+    }
+    set other [lindex $others [expr {int(rand() * [llength $others])}]]
+    set theirs [dict get $assigned $other]
+    place_gate $out_name $theirs
+    place_gate $other $old
+    set trial [patch_cost]
+    if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
+      set cost $trial
+    } else {
+      place_gate $out_name $old
+      place_gate $other $theirs
+    }
+  } else {
+    set options [dict get $options_of $out_name]
+    if {[llength $options] == 0} {
+      continue
+    }
+    set option [lindex $options [expr {int(rand() * [llength $options])}]]
+    set taken 0
+    foreach inst $option {
+      set part [[$inst getMaster] getName]
+      if {[lsearch -exact [dict get $free $part] $inst] < 0 && $inst ni $old} {
+        set taken 1
+      }
+    }
+    if {$taken} {
+      continue
+    }
+    release_gate $old
+    claim_gate $option
+    place_gate $out_name $option
+    set trial [patch_cost]
+    if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
+      set cost $trial
+    } else {
+      release_gate $option
+      claim_gate $old
+      place_gate $out_name $old
+    }
+  }
+  if {$cost < $best_cost - 1e-6} {
+    set best_cost $cost
+    set best_assigned $assigned
+  }
+}
+# back to the best assignment seen
+foreach gate $gates {
+  release_gate [dict get $assigned [lindex $gate 2]]
+}
+foreach gate $gates {
+  set name [lindex $gate 2]
+  claim_gate [dict get $best_assigned $name]
+  place_gate $name [dict get $best_assigned $name]
+}
+puts [format "eco: wire search, %.0f um of patch nets before and %.0f um after" $start_cost $best_cost]
+
+set built_muxes 0
+foreach gate $gates {
+  lassign $gate master out_pin out_name inputs
+  set insts [dict get $assigned $out_name]
+  regsub {^sky130_fd_sc_hd__} $master {} short
+  if {[llength $insts] == 1} {
+    set inst [lindex $insts 0]
+    set point [centre $inst]
+    foreach {pin name} $inputs {
+      connect [$inst findITerm $pin] [net_named $name $point]
+    }
+    connect [$inst findITerm $out_pin] [net_named $out_name]
+    dict set used_by [$inst getName] "gate $short -> $out_name"
+    continue
+  }
+  lassign $insts inv_cell nor_cell and_cell or_cell
+  set point [centre $or_cell]
+  set a0 [net_named [dict get $inputs A0] $point]
+  set a1 [net_named [dict get $inputs A1] $point]
+  set select [net_named [dict get $inputs S] $point]
+  set a0_low [odb::dbNet_create $block ${out_name}_a0n]
+  set low [odb::dbNet_create $block ${out_name}_lo]
+  set high [odb::dbNet_create $block ${out_name}_hi]
+  connect [$inv_cell findITerm A] $a0
+  connect [$inv_cell findITerm Y] $a0_low
+  connect [$nor_cell findITerm A] $select
+  connect [$nor_cell findITerm B] $a0_low
+  connect [$nor_cell findITerm Y] $low
+  connect [$and_cell findITerm A] $a1
+  connect [$and_cell findITerm B] $select
+  connect [$and_cell findITerm X] $high
+  connect [$or_cell findITerm A] $high
+  connect [$or_cell findITerm B] $low
+  connect [$or_cell findITerm X] [net_named $out_name]
+  foreach inst $insts {
+    regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} part
+    dict set used_by [$inst getName] "gate $short -> $out_name by $part"
+  }
+  incr built_muxes
+}
+puts "eco: $built_muxes mux2 gates built from four gates of a cluster"
 
 foreach name [dict keys $flop_d] {
   set inst [$block findInst $name]
@@ -625,18 +985,64 @@ foreach move $moves {
 }
 
 # Repeaters
-# A spare AND2 or OR2 with both inputs joined serves as a repeater.
+# Each choice is {cells distance}: the cells from the one that the feed drives to the one that
+# drives the loads, and the distance from the point asked for, a pair's counted longer.
+proc repeater_choices {} {
+  set choices {}
+  foreach master $::repeater_masters {
+    if {[dict exists $::free $master]} {
+      foreach inst [dict get $::free $master] {
+        lappend choices [list $inst]
+      }
+    }
+  }
+  set by_cluster {}
+  foreach master {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1} {
+    if {[dict exists $::free $master]} {
+      foreach inst [dict get $::free $master] {
+        dict set by_cluster [dict get $::cluster_of [$inst getName]] $master $inst
+      }
+    }
+  }
+  dict for {cluster cells} $by_cluster {
+    foreach pair $::repeater_pairs {
+      lassign $pair first last
+      if {[dict exists $cells $first] && [dict exists $cells $last]} {
+        lappend choices [list [dict get $cells $first] [dict get $cells $last]]
+        break
+      }
+    }
+  }
+  return $choices
+}
+
+proc choice_spot {cells} {
+  return [centre [lindex $cells end]]
+}
+
+proc choice_span {cells} {
+  set master [[[lindex $cells end] getMaster] getName]
+  return [expr {[dict exists $::drive_span $master] ? [dict get $::drive_span $master] : 80.0}]
+}
+
+proc choice_penalty {cells} {
+  if {[llength $cells] > 1} {
+    return $::pair_penalty
+  }
+  set master [[[lindex $cells 0] getMaster] getName]
+  return [expr {[dict exists $::repeater_penalty $master] ? [dict get $::repeater_penalty $master] : 0.0}]
+}
+
+proc choice_distance {cells point} {
+  return [expr {[distance [choice_spot $cells] $point] + [choice_penalty $cells]}]
+}
+
 proc nearest_repeater {point} {
   set best ""
-  foreach master $::repeater_masters {
-    if {![dict exists $::free $master]} {
-      continue
-    }
-    foreach inst [dict get $::free $master] {
-      set d [distance [centre $inst] $point]
-      if {$best eq "" || $d < [lindex $best 2]} {
-        set best [list $master $inst $d]
-      }
+  foreach cells [repeater_choices] {
+    set d [choice_distance $cells $point]
+    if {$best eq "" || $d < [lindex $best 1]} {
+      set best [list $cells $d]
     }
   }
   if {$best eq ""} {
@@ -645,64 +1051,37 @@ proc nearest_repeater {point} {
   return $best
 }
 
-# The free repeater in reach of a far load that comes nearest to the driver
-proc repeater_toward {far_point source limit} {
-  set best ""
-  set reach [distance $far_point $source]
-  foreach master $::repeater_masters {
-    if {![dict exists $::free $master]} {
-      continue
-    }
-    foreach inst [dict get $::free $master] {
-      set spot [centre $inst]
-      set left [distance $spot $source]
-      if {[distance $spot $far_point] <= $limit && $left < $reach - 10.0 && ($best eq "" || $left < [lindex $best 2])} {
-        set best [list $master $inst $left]
-      }
-    }
-  }
-  return $best
-}
-
-# Failing that, the free repeater nearest a span's way along from the far load, if it is a fair
-# step nearer to the driver
-proc repeater_along {far_point source limit} {
-  set reach [distance $far_point $source]
-  set choice [nearest_repeater [along $far_point $source [expr {min(1.0, $limit / max($reach, 1.0))}]]]
-  set spot [centre [lindex $choice 1]]
-  if {[distance $spot $source] > $reach - $limit / 3 || [distance $spot $far_point] > 1.5 * $limit} {
-    return ""
-  }
-  return $choice
-}
-
+# Connects a repeater to the feed and returns its output net. The input pins that now load the
+# feed are left in ::repeater_loads.
 proc add_repeater {feed point {choice ""}} {
-  lassign [expr {$choice eq "" ? [nearest_repeater $point] : $choice}] master inst
-  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+  set cells [lindex [expr {$choice eq "" ? [nearest_repeater $point] : $choice}] 0]
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+  }
   regsub -all {[][\\]+} [$feed getName] _ clean
   set stem [string trimright [expr {[string match eco_* $clean] ? $clean : "eco_$clean"}] _]
   regsub {_rep[0-9]+$} $stem {} stem
   dict incr ::repeater_count $stem
-  set out [odb::dbNet_create $::block ${stem}_rep[dict get $::repeater_count $stem]]
-  foreach pin [dict get $::repeater_inputs $master] {
-    connect [$inst findITerm $pin] $feed
+  set name ${stem}_rep[dict get $::repeater_count $stem]
+  set ::repeater_loads {}
+  set input $feed
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    foreach pin [dict get $::repeater_inputs $master] {
+      connect [$inst findITerm $pin] $input
+      if {$input eq $feed} {
+        lappend ::repeater_loads [$inst findITerm $pin]
+      }
+    }
+    set output [odb::dbNet_create $::block [expr {$inst eq [lindex $cells end] ? $name : "${name}_n"}]]
+    connect [$inst findITerm [dict get $::repeater_outputs $master]] $output
+    regsub {^sky130_fd_sc_hd__} $master {} short
+    dict set ::used_by [$inst getName] "repeater $short -> [$output getName]"
+    set input $output
   }
-  connect [$inst findITerm X] $out
-  regsub {^sky130_fd_sc_hd__} $master {} short
-  dict set ::used_by [$inst getName] "repeater $short -> [$out getName]"
   incr ::repeaters
-  return $out
-}
-
-proc span {points} {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc along {from to fraction} {
-  return [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
-    [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+  return $input
 }
 
 proc driver_iterm {net} {
@@ -714,17 +1093,152 @@ proc driver_iterm {net} {
   return ""
 }
 
-# Existing nets first hand their new loads to one repeater beside the driver. Each new net is
-# then split, its farthest loads first: a group of loads in reach of each other takes a
-# repeater at its centre, and a lone far load one at the span from it, until the driver's own
-# wire fits its span.
+# Slew at an existing driver with more wire and pins, scaled by its load from before the edits
+proc predicted_slew {name extra_wire pins} {
+  if {![dict exists $::base_load $name]} {
+    return 1e9
+  }
+  lassign [dict get $::base_load $name] slew load
+  if {$load <= 0.0} {
+    return 1e9
+  }
+  return [expr {$slew * ($load + $extra_wire * $::wire_cap + $pins * $::pin_cap) / $load}]
+}
+
+proc copy_driver {net} {
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  # a register is never copied: a second flop would be a new register
+  if {[on_register $inst] || ![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
+    return ""
+  }
+  set spare [take_spare $master [centre $inst]]
+  regsub -all {[][\\]+} [$net getName] _ clean
+  set out [odb::dbNet_create $::block [string trimright "eco_$clean" _]_copy]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set input [$iterm getNet]
+    note_base_net [$input getName]
+    connect [$spare findITerm [[$iterm getMTerm] getName]] $input
+    puts [format "eco: %s/%s of the copy loads %s, %.2f ns by estimate" [$spare getName] [[$iterm getMTerm] getName] \
+      [$input getName] [predicted_slew [$input getName] [distance [centre $spare] [centre $inst]] 1]]
+  }
+  connect [$spare findITerm [[$driver getMTerm] getName]] $out
+  regsub {^sky130_fd_sc_hd__} $master {} short
+  dict set ::used_by [$spare getName] "repeater $short copy of [$inst getName] -> [$out getName]"
+  incr ::repeaters
+  puts "eco: [$net getName] is at its limit; [$spare getName] copies [$inst getName] for its new loads"
+  return $out
+}
+
+# Buffering by cover: while the driver cannot reach all that it drives within its span (the tree
+# of its pins plus a share for each pin), the farthest item is taken, and with it the most items
+# that one free repeater, nearer to the driver, reaches within its own span; the repeater's
+# inputs then stand in for them. Every repeater stands where a free one is, so each stage keeps
+# to its span as placed.
+proc items_length {source items} {
+  set points [concat [list $source] [lmap item $items {lindex $item 1}]]
+  set pins 0
+  foreach item $items {
+    incr pins [lindex $item 2]
+  }
+  return [expr {[mst_length $points] + $::pin_wire * $pins}]
+}
+
+# A repeater in a cluster with fewer than five free cells left counts 25 um further for each cell
+# short, so that clusters keep some cells for the logic of a later step.
+set crowd_free 5
+set crowd_cost 25.0
+proc free_by_cluster {} {
+  set counts {}
+  foreach row $::spare_rows {
+    dict set counts [lindex $row 0] 0
+  }
+  dict for {master insts} $::free {
+    foreach inst $insts {
+      dict incr counts [dict get $::cluster_of [$inst getName]]
+    }
+  }
+  return $counts
+}
+proc cover_net {net} {
+  set driver [driver_iterm $net]
+  set source [driver_point $net]
+  set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+  set limit [expr {[dict exists $::drive_span $master] ? [dict get $::drive_span $master] : 80.0}]
+  # items: {iterms point pins}
+  set items [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [list [list $iterm] [centre [$iterm getInst]] 1] : [continue]}}]
+  for {set round 0} {$round < 40} {incr round} {
+    if {[llength $items] == 0 || [items_length $source $items] <= $limit} {
+      break
+    }
+    set far ""
+    foreach item $items {
+      set d [distance [lindex $item 1] $source]
+      if {$far eq "" || $d > [lindex $far 1]} {
+        set far [list $item $d]
+      }
+    }
+    lassign $far far_item far_distance
+    set far_point [lindex $far_item 1]
+    set best ""
+    set free_now [free_by_cluster]
+    foreach cells [repeater_choices] {
+      set spot [choice_spot $cells]
+      set span [choice_span $cells]
+      if {[distance $spot $far_point] > $span} {
+        continue
+      }
+      # a cluster with few free cells left is kept for the logic that comes later
+      set left [dict get $free_now [dict get $::cluster_of [[lindex $cells 0] getName]]]
+      set group [list $far_item]
+      if {[items_length $spot $group] > $span} {
+        continue
+      }
+      set others [lsort -real -index 0 [lmap item $items {
+        expr {$item eq $far_item ? [continue] : [list [distance [lindex $item 1] $spot] $item]}}]]
+      foreach entry $others {
+        set trial [concat $group [list [lindex $entry 1]]]
+        if {[items_length $spot $trial] <= $span} {
+          set group $trial
+        }
+      }
+      set progress [expr {$far_distance - [distance $spot $source]}]
+      set score [expr {40.0 * [llength $group] + $progress - [choice_penalty $cells] - $::crowd_cost * max(0, $::crowd_free - $left)}]
+      if {$progress > 10.0 && ($best eq "" || $score > [lindex $best 1])} {
+        set best [list $cells $score $group]
+      }
+    }
+    if {$best eq ""} {
+      lappend ::far_repeaters [format "%s: no free repeater nearer to its driver reaches %.0f um out" [$net getName] $far_distance]
+      break
+    }
+    lassign $best cells score group
+    set out [add_repeater $net [choice_spot $cells] [list $cells 0.0]]
+    foreach item $group {
+      foreach iterm [lindex $item 0] {
+        connect $iterm $out
+      }
+    }
+    set inputs $::repeater_loads
+    set items [concat [lmap item $items {expr {$item in $group ? [continue] : $item}}] \
+      [list [list $inputs [centre [lindex $cells 0]] [llength $inputs]]]]
+  }
+}
+
+# Each net that gained loads: an existing driver keeps or copies its signal as above, and every
+# new net is buffered by cover.
 set repeaters 0
 set repeater_count {}
-set queue [dict keys $new_loads]
+set far_repeaters {}
 set visited {}
-while {[llength $queue] > 0} {
-  set name [lindex $queue 0]
-  set queue [lrange $queue 1 end]
+foreach name [dict keys $new_loads] {
   set net [$block findNet $name]
   set source [driver_point $net]
   if {[$net getSigType] ne "SIGNAL" || $source eq "" || [dict exists $visited $name]} {
@@ -737,73 +1251,58 @@ while {[llength $queue] > 0} {
     continue
   }
   if {![string match eco_* $name]} {
-    set reach 0.0
-    foreach iterm $added {
-      set reach [expr {max($reach, [distance [centre [$iterm getInst]] $source])}]
-    }
-    if {[llength $added] <= 2 && $reach <= $near_span} {
+    # The existing driver takes its new loads itself if its slew, scaled by its load, stays in
+    # hand; else a repeater, the nearest toward the loads that keeps it so, else the nearest.
+    set kept [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ni $added ? [centre [$iterm getInst]] : [continue]}}]
+    set before [mst_length [concat [list $source] $kept]]
+    set with [mst_length [concat [list $source] $kept [lmap iterm $added {centre [$iterm getInst]}]]]
+    if {[predicted_slew $name [expr {$with - $before}] [llength $added]] <= $slew_target} {
+      puts [format "eco: %s takes %d new loads itself, %.2f ns by estimate" $name [llength $added] \
+        [predicted_slew $name [expr {$with - $before}] [llength $added]]]
       continue
     }
-    set out [add_repeater $net $source]
+    set toward [mean_point [lmap iterm $added {centre [$iterm getInst]}]]
+    set choice ""
+    set free_now [free_by_cluster]
+    foreach cells [repeater_choices] {
+      set spot [choice_spot $cells]
+      set extra [expr {[mst_length [concat [list $source] $kept [list $spot]]] - $before}]
+      if {[predicted_slew $name $extra [llength [dict get $repeater_inputs [[[lindex $cells 0] getMaster] getName]]]] > $slew_target} {
+        continue
+      }
+      set left [dict get $free_now [dict get $cluster_of [[lindex $cells 0] getName]]]
+      set d [expr {[distance $spot $toward] + [distance $spot $source] + [choice_penalty $cells] \
+        + $crowd_cost * max(0, $crowd_free - $left)}]
+      if {$choice eq "" || $d < [lindex $choice 1]} {
+        set choice [list $cells $d]
+      }
+    }
+    if {$choice eq ""} {
+      # A driver at its limit keeps its load: a spare of its own type beside it, on the same
+      # inputs, makes a copy of the signal for the new loads.
+      set copy [copy_driver $net]
+      if {$copy ne ""} {
+        foreach iterm $added {
+          connect $iterm $copy
+        }
+        cover_net $copy
+        continue
+      }
+      set choice [nearest_repeater $source]
+      puts "eco: warning: no repeater keeps the slew of $name in hand; the nearest to its driver serves"
+    }
+    set net [add_repeater $net $source $choice]
     foreach iterm $added {
-      connect $iterm $out
+      connect $iterm $net
     }
-    lappend queue [$out getName]
-    continue
   }
-  set driver [driver_iterm $net]
-  set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
-  set limit [expr {[dict exists $drive_span $master] ? [dict get $drive_span $master] : 80.0}]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  for {set round 0} {$round < 24} {incr round} {
-    set points [concat [list $source] [lmap iterm $loads {centre [$iterm getInst]}]]
-    if {[span $points] <= $limit} {
-      break
-    }
-    set far ""
-    foreach iterm $loads {
-      set d [distance [centre [$iterm getInst]] $source]
-      if {$far eq "" || $d > [lindex $far 1]} {
-        set far [list $iterm $d]
-      }
-    }
-    set far_point [centre [[lindex $far 0] getInst]]
-    set group {}
-    foreach iterm $loads {
-      if {[distance [centre [$iterm getInst]] $far_point] <= 0.75 * $limit} {
-        lappend group $iterm
-      }
-    }
-    if {[llength [lsort -unique [lmap iterm $group {$iterm getInst}]]] > 1} {
-      set target [mean_point [lmap iterm $group {centre [$iterm getInst]}]]
-      set choice [nearest_repeater $target]
-      # A repeater far from the group, or no nearer to the driver than its loads, would only add
-      # wire, so the group is then served from the spare nearest the driver in reach of it.
-      set spot [centre [lindex $choice 1]]
-      if {[distance $spot $target] > 0.6 * $limit || [distance $spot $source] >= [lindex $far 1] - 10.0} {
-        set choice [repeater_toward $far_point $source $limit]
-      }
-    } else {
-      set target $far_point
-      set choice [repeater_toward $far_point $source $limit]
-    }
-    if {$choice eq ""} {
-      set choice [repeater_along $far_point $source $limit]
-    }
-    if {$choice eq ""} {
-      break
-    }
-    set out [add_repeater $net $target $choice]
-    set repeater [[lindex [$out getITerms] 0] getInst]
-    foreach iterm $group {
-      connect $iterm $out
-    }
-    set loads [concat [lmap iterm $loads {expr {$iterm in $group ? [continue] : $iterm}}] \
-      [lmap pin [dict get $repeater_inputs [[$repeater getMaster] getName]] {$repeater findITerm $pin}]]
-    lappend queue [$out getName]
-  }
+  cover_net $net
 }
+
 puts "eco: $repeaters repeaters on long nets"
+foreach entry $far_repeaters {
+  puts "eco: warning: $entry"
+}
 
 # Routing of the touched nets alone
 set rerouted 0
