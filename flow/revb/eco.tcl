@@ -796,8 +796,11 @@ proc claim_gate {insts} {
   }
 }
 
-# The search: a seeded annealing over moves of a gate to a free place and swaps of two gates of
-# one master, on the sum of the nets' trees, a built mux counted longer. It repeats exactly.
+# The search: a seeded annealing on the sum of the nets' trees, each weighted by its driver, a
+# built mux counted longer. Its moves: a gate to a free place; two gates of one master swapped; a
+# gate too weak to reach the next cluster, with the chain of its single consumers up to the first
+# strong one, into one cluster; such a gate that drives a new flop's D alone, into the flop's
+# cluster. It repeats exactly.
 proc slot_cost {insts} {
   return [expr {[llength $insts] > 1 ? $::built_mux_penalty : 0.0}]
 }
@@ -834,13 +837,16 @@ proc patch_cost {} {
 # Only a gate too weak to reach the next cluster pays for its net beyond its span.
 set over_span_cost 150.0
 set cluster_pitch 140.0
-# A net's wire counts more behind a weak driver: a strong gate's span over the driver's own
+# A net's wire counts more behind a weak driver: the square of a strong gate's span over the
+# driver's own, and twice behind an existing driver, which has little load to spare.
+set existing_weight 2.0
 proc drive_weight {name} {
   if {![dict exists $::gate_of $name]} {
-    return 1.0
+    # an existing driver has little to spare
+    return [expr {[dict exists $::d_of_q $name] ? 1.0 : $::existing_weight}]
   }
   set master [lindex [dict get $::gate_of $name] 0]
-  return [expr {[dict exists $::drive_span $master] ? 220.0 / [dict get $::drive_span $master] : 1.0}]
+  return [expr {[dict exists $::drive_span $master] ? pow(220.0 / [dict get $::drive_span $master], 2) : 1.0}]
 }
 proc place_gate {name insts} {
   dict set ::assigned $name $insts
@@ -855,17 +861,134 @@ foreach gate $gates {
   dict set options_of $out_name [gate_options $master [centre [lindex [dict get $assigned $out_name] end]]]
   claim_gate [dict get $assigned $out_name]
 }
+# weak gates with one consumer among the patch's gates
+set single_consumer {}
+foreach gate $gates {
+  lassign $gate master out_pin out_name inputs
+  if {[dict exists $drive_span $master] && [dict get $drive_span $master] < $cluster_pitch && \
+      [dict exists $consumers $out_name] && [llength [dict get $consumers $out_name]] == 1 && \
+      ![dict exists $wanted_at $out_name] && ![dict exists $d_spot $out_name]} {
+    dict set single_consumer $out_name [lindex [dict get $consumers $out_name] 0]
+  }
+}
+set to_flop {}
+foreach gate $gates {
+  lassign $gate master out_pin out_name inputs
+  if {[dict exists $drive_span $master] && [dict get $drive_span $master] < $cluster_pitch && \
+      [dict exists $d_spot $out_name] && ![dict exists $consumers $out_name] && ![dict exists $wanted_at $out_name]} {
+    dict set to_flop $out_name 1
+  }
+}
 set cost [patch_cost]
 set start_cost $cost
 set best_cost $cost
 set best_assigned $assigned
-set steps 6000
+set steps 12000
 for {set step 0} {$step < $steps} {incr step} {
   set temperature [expr {60.0 * pow(0.01, double($step) / $steps)}]
   set gate [lindex $gates [expr {int(rand() * [llength $gates])}]]
   lassign $gate master out_pin out_name inputs
   set old [dict get $assigned $out_name]
-  if {rand() < 0.5} {
+  set kind [expr {rand()}]
+  if {$kind < 0.3 && [dict exists $to_flop $out_name]} {
+    # a weak gate that drives a new flop's D alone, into the flop's cluster
+    set spot [dict get $d_spot $out_name]
+    set options [lmap inst [concat [dict get $free $master] $old] {
+      expr {[distance [centre $inst] $spot] <= 30.0 ? [list $inst] : [continue]}}]
+    if {[llength $options] == 0} {
+      # the flop's cluster holds a gate of the same master: swap the two
+      foreach other $gates {
+        set name [lindex $other 2]
+        if {[lindex $other 0] eq $master && $name ne $out_name && [llength [dict get $assigned $name]] == 1 && \
+            [distance [centre [lindex [dict get $assigned $name] 0]] $spot] <= 30.0} {
+          set theirs [dict get $assigned $name]
+          place_gate $out_name $theirs
+          place_gate $name $old
+          set trial [patch_cost]
+          if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
+            set cost $trial
+          } else {
+            place_gate $out_name $old
+            place_gate $name $theirs
+          }
+          break
+        }
+      }
+      continue
+    }
+    set option [lindex $options [expr {int(rand() * [llength $options])}]]
+    release_gate $old
+    claim_gate $option
+    place_gate $out_name $option
+    set trial [patch_cost]
+    if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
+      set cost $trial
+    } else {
+      release_gate $option
+      claim_gate $old
+      place_gate $out_name $old
+    }
+  } elseif {$kind < 0.3 && [dict exists $single_consumer $out_name]} {
+    # a weak gate with the chain of its single consumers, up to the first strong one, into one
+    # cluster that has a free cell of each of their masters
+    set chain [list $out_name]
+    set name $out_name
+    while {[dict exists $single_consumer $name] && [llength $chain] < 5} {
+      set name [dict get $single_consumer $name]
+      if {$name in $chain} {
+        break
+      }
+      lappend chain $name
+      set next_master [lindex [dict get $gate_of $name] 0]
+      if {![dict exists $drive_span $next_master] || [dict get $drive_span $next_master] >= $cluster_pitch} {
+        break
+      }
+    }
+    set masters [lmap name $chain {lindex [dict get $gate_of $name] 0}]
+    set olds [lmap name $chain {dict get $assigned $name}]
+    if {[llength [lsort -unique $masters]] != [llength $masters] || [lsearch -not [lmap o $olds {llength $o}] 1] >= 0} {
+      continue
+    }
+    set here [centre [lindex [lindex $olds end] 0]]
+    set by_cluster {}
+    foreach master_name [lsort -unique $masters] {
+      foreach inst [concat [dict get $free $master_name] [lmap o $olds {lindex $o 0}]] {
+        if {[[$inst getMaster] getName] eq $master_name && [distance [centre $inst] $here] <= $wire_reach} {
+          dict set by_cluster [dict get $cluster_of [$inst getName]] $master_name $inst
+        }
+      }
+    }
+    set clusters {}
+    dict for {cluster cells} $by_cluster {
+      if {[dict size $cells] == [llength $masters]} {
+        lappend clusters $cluster
+      }
+    }
+    if {[llength $clusters] == 0} {
+      continue
+    }
+    set cluster [lindex $clusters [expr {int(rand() * [llength $clusters])}]]
+    set news [lmap m $masters {list [dict get $by_cluster $cluster $m]}]
+    foreach o $olds {
+      release_gate $o
+    }
+    foreach n $news name $chain {
+      claim_gate $n
+      place_gate $name $n
+    }
+    set trial [patch_cost]
+    if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
+      set cost $trial
+    } else {
+      foreach n $news {
+        release_gate $n
+      }
+      foreach o $olds name $chain {
+        claim_gate $o
+        place_gate $name $o
+      }
+    }
+  } elseif {$kind < 0.65} {
     # swap with another gate of the master
     set others [lmap other $gates {expr {[lindex $other 0] eq $master && [lindex $other 2] ne $out_name ? [lindex $other 2] : [continue]}}]
     if {[llength $others] == 0} {
@@ -1105,7 +1228,7 @@ proc predicted_slew {name extra_wire pins} {
   return [expr {$slew * ($load + $extra_wire * $::wire_cap + $pins * $::pin_cap) / $load}]
 }
 
-proc copy_driver {net} {
+proc copy_driver {net toward} {
   set driver [driver_iterm $net]
   if {$driver eq ""} {
     return ""
@@ -1116,7 +1239,16 @@ proc copy_driver {net} {
   if {[on_register $inst] || ![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
     return ""
   }
-  set spare [take_spare $master [centre $inst]]
+  # the spare of that type on the way from the driver to the new loads, least out of the way
+  set spare ""
+  foreach candidate [dict get $::free $master] {
+    set d [expr {[distance [centre $candidate] [centre $inst]] + [distance [centre $candidate] $toward]}]
+    if {$spare eq "" || $d < [lindex $spare 1]} {
+      set spare [list $candidate $d]
+    }
+  }
+  set spare [lindex $spare 0]
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $spare]
   regsub -all {[][\\]+} [$net getName] _ clean
   set out [odb::dbNet_create $::block [string trimright "eco_$clean" _]_copy]
   foreach iterm [$inst getITerms] {
@@ -1154,6 +1286,7 @@ proc items_length {source items} {
 # A repeater in a cluster with fewer than five free cells left counts 25 um further for each cell
 # short, so that clusters keep some cells for the logic of a later step.
 set crowd_free 5
+set unreached_cost 300.0
 set crowd_cost 25.0
 proc free_by_cluster {} {
   set counts {}
@@ -1273,6 +1406,11 @@ foreach name [dict keys $new_loads] {
       set left [dict get $free_now [dict get $cluster_of [[lindex $cells 0] getName]]]
       set d [expr {[distance $spot $toward] + [distance $spot $source] + [choice_penalty $cells] \
         + $crowd_cost * max(0, $crowd_free - $left)}]
+      # a tap that cannot reach its loads within its own span would need a repeater of its own
+      set reach [mst_length [concat [list $spot] [lmap iterm $added {centre [$iterm getInst]}]]]
+      if {$reach + $pin_wire * [llength $added] > [choice_span $cells]} {
+        set d [expr {$d + $unreached_cost}]
+      }
       if {$choice eq "" || $d < [lindex $choice 1]} {
         set choice [list $cells $d]
       }
@@ -1280,7 +1418,7 @@ foreach name [dict keys $new_loads] {
     if {$choice eq ""} {
       # A driver at its limit keeps its load: a spare of its own type beside it, on the same
       # inputs, makes a copy of the signal for the new loads.
-      set copy [copy_driver $net]
+      set copy [copy_driver $net $toward]
       if {$copy ne ""} {
         foreach iterm $added {
           connect $iterm $copy
