@@ -20,6 +20,9 @@ r05    ecc4b3b                   signoff   +0.400    0.000     +0.101    0      
 r06    d2c4a08                   signoff   +0.400    0.000     +0.101    0          0      363,866      r06_signoff
 r07    9614c0e                   release   +0.400    0.000     +0.101    0          0      363,866      r07_release
 r08    61f9b6c (revision B)      signoff   +0.404    0.000     +0.101    0          0      363,866      r08_revb_signoff
+r09    c4e5e80 (both)            signoff   +0.400,   0.000     +0.101    0          0      363,866      r09_signoff
+                                           +0.404
+r10    02d4b38 (revision B)      signoff   +0.404    0.000     +0.101    0          0      363,866      r10_revb_signoff
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -27,5 +30,9 @@ marker, both pending then), r04 ``SIGNOFF FAIL`` (two pins 8 and 9 ps over the
 slew limit at ss), r05 and r06 ``SIGNOFF PASS``. r06 adds the outline goal and
 the worst path of each class, the respin touch points and the SRAM read
 margin; its layout and figures equal r05's. r07 passes the release bars on the
-base. r08 is revision B's first sign-off, ``SIGNOFF OPEN`` with only electrical open (slew and load on spare cells, pending). Each record holds the excerpts of its
+base. r08 is revision B's first sign-off, ``SIGNOFF OPEN`` with only electrical open (slew and load on spare cells, pending).
+r09 rebuilds and signs off both revisions from a clean checkout with the reworked ECO: the base
+``SIGNOFF PASS`` as in r06, revision B ``SIGNOFF OPEN`` on 4 slew pins at ss (from 20 and one
+load pin). r10 signs off revision B alone after the next ECO change: ``SIGNOFF OPEN`` on 2 slew
+pins at ss, one net. Each record holds the excerpts of its
 reports and the layout picture.
