@@ -156,7 +156,7 @@ run r05, and each fix is in the documents. No base RTL changed.
      - high
      - A packet of profile 3 with PROFILE[3] bit 20 set reaches its write-back cycle. With the eight bit-20 flops taken to be at the west end (west of x = 610 um) and the clamp select under FS0 and FS1, the 8:1 reorder mux spans 1.5 to 2.9 mm and needs 7 to 13 ns against a 12.82 ns cycle.
      - None needed in the base, because the case's placement premise does not hold. The bit-20 flops are placed at x = 1,018 to 1,089 um, y = 492 to 620 um, beside the held profile flops (x = 1,145 to 1,148 um) and about 0.75 mm west of ``u_jitter.order_clamp`` (x = 1,821.6, y = 677.3 um). The mux stays beside those flops and one wire of about 0.75 mm reaches the select.
-     - revision B sign-off (record r08)
+     - revision B sign-offs (records r08 to r10)
    * - B2
      - medium
      - Second-review case 6 with ``rel_ready`` held low from tick 262,000 to 562,144. Read as ending 2^19 behind ``sched``, the raise misses P2 (562,134 behind), which then leaves 124 ms late. A reorder head can come back 397,310 ticks behind without a stall, so a stall of 126,978 ticks would be enough.
@@ -253,4 +253,46 @@ findings came out of them.
      - The clamp select has +6.633 ns of setup slack at ss, against the 1 ns the respin needs, but ``root_due``, which the backlog flag taps, has only +1.164 ns, because it also feeds the pop decision and the root's vacancy count.
      - None in the base. The revision B patch must load ``root_due`` lightly, and its sign-off times that path.
      - run r06, revision B sign-off
+
+Closure of revision B
+---------------------
+
+Revision B's first sign-off (run r08) left slew and load misses on the ECO's
+spare cells. Reading the misses, the spare map and the trial layouts gave
+these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - C4
+     - high
+     - One spare and2 drove the reorder mux's selects across four clusters (1.75 ns at ss, 116 fF against 98.9 fF), and other repeaters stood 140 to 560 um from the loads that they served: the repeater split asked for a spare at a point and took the nearest, which was often beyond the loads or back toward the driver, and it gave up without a word when none was near.
+     - Buffering by cover: the farthest load goes with the most loads that one free repeater nearer the driver reaches within its span, so every stage keeps to its span as placed, and a net left over is named in the log. A mux2 with its data inputs joined and two inverting gates of one cluster serve as repeaters too.
+     - runs r09 and r10, revision B sign-off
+   * - C5
+     - medium
+     - The new flops were placed by an estimate that read the flop's clock arrival as ``arrival_max``, the later, falling edge (10.3 ns for 4.0 ns), so the reorder flop sat by the clamp select, 0.75 mm from its mux tree, and the tree's output crossed that distance through five repeaters.
+     - The estimate takes the rising edge; the reorder flop now stands beside its tree, and only its output runs to the select, which has the slack.
+     - runs r09 and r10
+   * - C6
+     - medium
+     - Existing drivers were given new loads by a rule of thumb (two pins within 160 um). One of them, ``_1601_``, was already near the limit, so a repeater 217 um away on its net broke it (1.18 ns at ss on a trial layout).
+     - The stage reads the slow corner's extraction of the routed base and lets an existing driver take new loads only while its slew, scaled by the added load, stays under 0.6 ns; a combinational driver at its limit keeps its load and a spare of its own type copies its signal for the new loads.
+     - runs r09 and r10
+   * - C7
+     - medium
+     - A nor2 or nand2 spare cannot reach the next cluster (140 um) within the slew limit, and the backlog step maps to four nor2 gates, one a cluster. A weak gate and its load in two clusters, with no free repeater between, left 1.02 ns at ss (run r09).
+     - The gate assignment weighs each net by its driver and moves a weak gate with the chain of its single consumers, or with the new flop that it drives, into one cluster.
+     - run r10
+   * - C8
+     - medium
+     - Open. Both changes take their inputs from the same few clusters (x 900 to 1,200 um, y 360 to 640 um), which the mux tree, its select repeaters and the backlog gates use up. One net is left over: the repeater that taps the bit-20 flop of profile 3 runs 283 um to its mux (0.789 ns at ss, run r10).
+     - Not found in this ECO: the mux wants to stand nearer its data bits, which the wire-weighted assignment does not choose. It stands in ``signoff/pending``.
+     - run r10, pending
 

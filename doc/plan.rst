@@ -580,9 +580,10 @@ In the routed base (run r05) the eight bit-20 flops of the profile words are
 placed at x = 1,018 to 1,089 um, y = 492 to 620 um, beside the jitter unit's
 held profile flops (``previous_profile``, x = 1,145 to 1,148 um) that select
 among them. The clamp select flop ``u_jitter.order_clamp`` is at x = 1,821.6,
-y = 677.3 um, about 0.75 mm east of them. The mux is built from the spare
-clusters beside the bit-20 flops, so only its output runs the 0.75 mm to the
-select. The slack of that path is given by the revision B sign-off.
+y = 677.3 um, about 0.75 mm east of them. The mux and the flop that samples
+its output are built from the spare clusters beside the bit-20 flops, so only
+the flop's output runs the 0.75 mm to the select, where the clamp select has
+slack to spare. The slack of that path is given by the revision B sign-off.
 
 A spare flop has no reset pin and is clocked by the ungated clk_core tree
 (*Sizes*), so any new state that a core reset clears is cleared as data, at
