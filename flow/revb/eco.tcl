@@ -1321,19 +1321,22 @@ proc cover_net {net} {
     lassign $far far_item far_distance
     set far_point [lindex $far_item 1]
     set best ""
+    set closest ""
     set free_now [free_by_cluster]
     foreach cells [repeater_choices] {
       set spot [choice_spot $cells]
       set span [choice_span $cells]
-      if {[distance $spot $far_point] > $span} {
+      set group [list $far_item]
+      set over [expr {[items_length $spot $group] - $span}]
+      if {$over > 0.0} {
+        # the repeater that would leave its own stage least beyond its span
+        if {$far_distance - [distance $spot $source] > 10.0 && ($closest eq "" || $over < [lindex $closest 1])} {
+          set closest [list $cells $over $group]
+        }
         continue
       }
       # a cluster with few free cells left is kept for the logic that comes later
       set left [dict get $free_now [dict get $::cluster_of [[lindex $cells 0] getName]]]
-      set group [list $far_item]
-      if {[items_length $spot $group] > $span} {
-        continue
-      }
       set others [lsort -real -index 0 [lmap item $items {
         expr {$item eq $far_item ? [continue] : [list [distance [lindex $item 1] $spot] $item]}}]]
       foreach entry $others {
@@ -1343,13 +1346,22 @@ proc cover_net {net} {
         }
       }
       set progress [expr {$far_distance - [distance $spot $source]}]
-      set score [expr {40.0 * [llength $group] + $progress - [choice_penalty $cells] - $::crowd_cost * max(0, $::crowd_free - $left)}]
+      set score [expr {40.0 * [llength $group] + $progress - [choice_penalty $cells] - $::crowd_cost * max(0, $::crowd_free - $left) \
+        - [history_cost [dict get $::cluster_of [[lindex $cells 0] getName]]]}]
       if {$progress > 10.0 && ($best eq "" || $score > [lindex $best 1])} {
         set best [list $cells $score $group]
       }
     }
+    set excess [expr {[items_length $source $items] - $limit}]
+    if {$best eq "" && $closest ne "" && [lindex $closest 1] < $excess} {
+      # None reaches the farthest item within its span: the one that falls least short serves,
+      # if it falls shorter than the driver does, and its stage counts as left beyond reach.
+      lassign $closest cells over group
+      lappend ::far_repeaters [list "[$net getName] by [[lindex $cells end] getName]" $over $source $far_point $far_distance short]
+      set best [list $cells 0.0 $group]
+    }
     if {$best eq ""} {
-      lappend ::far_repeaters [format "%s: no free repeater nearer to its driver reaches %.0f um out" [$net getName] $far_distance]
+      lappend ::far_repeaters [list [$net getName] $excess $source $far_point $far_distance none]
       break
     }
     lassign $best cells score group
@@ -1367,21 +1379,16 @@ proc cover_net {net} {
 
 # Each net that gained loads: an existing driver keeps or copies its signal as above, and every
 # new net is buffered by cover.
-set repeaters 0
-set repeater_count {}
-set far_repeaters {}
-set visited {}
-foreach name [dict keys $new_loads] {
-  set net [$block findNet $name]
+proc buffer_net {name} {
+  set net [$::block findNet $name]
   set source [driver_point $net]
-  if {[$net getSigType] ne "SIGNAL" || $source eq "" || [dict exists $visited $name]} {
-    continue
+  if {[$net getSigType] ne "SIGNAL" || $source eq ""} {
+    return
   }
-  dict set visited $name 1
-  set added [lsearch -all -inline -exact -not [lmap iterm [dict get $new_loads $name] {
+  set added [lsearch -all -inline -exact -not [lmap iterm [dict get $::new_loads $name] {
     expr {[$iterm getNet] eq $net ? $iterm : ""}}] ""]
   if {[llength $added] == 0} {
-    continue
+    return
   }
   if {![string match eco_* $name]} {
     # The existing driver takes its new loads itself if its slew, scaled by its load, stays in
@@ -1389,27 +1396,33 @@ foreach name [dict keys $new_loads] {
     set kept [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ni $added ? [centre [$iterm getInst]] : [continue]}}]
     set before [mst_length [concat [list $source] $kept]]
     set with [mst_length [concat [list $source] $kept [lmap iterm $added {centre [$iterm getInst]}]]]
-    if {[predicted_slew $name [expr {$with - $before}] [llength $added]] <= $slew_target} {
+    if {[predicted_slew $name [expr {$with - $before}] [llength $added]] <= $::slew_target} {
       puts [format "eco: %s takes %d new loads itself, %.2f ns by estimate" $name [llength $added] \
         [predicted_slew $name [expr {$with - $before}] [llength $added]]]
-      continue
+      return
     }
     set toward [mean_point [lmap iterm $added {centre [$iterm getInst]}]]
     set choice ""
+    set least ""
     set free_now [free_by_cluster]
     foreach cells [repeater_choices] {
       set spot [choice_spot $cells]
       set extra [expr {[mst_length [concat [list $source] $kept [list $spot]]] - $before}]
-      if {[predicted_slew $name $extra [llength [dict get $repeater_inputs [[[lindex $cells 0] getMaster] getName]]]] > $slew_target} {
+      set slew [predicted_slew $name $extra [llength [dict get $::repeater_inputs [[[lindex $cells 0] getMaster] getName]]]]
+      if {$least eq "" || $slew < [lindex $least 1]} {
+        set least [list $cells $slew]
+      }
+      if {$slew > $::slew_target} {
         continue
       }
-      set left [dict get $free_now [dict get $cluster_of [[lindex $cells 0] getName]]]
+      set cluster [dict get $::cluster_of [[lindex $cells 0] getName]]
+      set left [dict get $free_now $cluster]
       set d [expr {[distance $spot $toward] + [distance $spot $source] + [choice_penalty $cells] \
-        + $crowd_cost * max(0, $crowd_free - $left)}]
+        + $::crowd_cost * max(0, $::crowd_free - $left) + [history_cost $cluster]}]
       # a tap that cannot reach its loads within its own span would need a repeater of its own
       set reach [mst_length [concat [list $spot] [lmap iterm $added {centre [$iterm getInst]}]]]
-      if {$reach + $pin_wire * [llength $added] > [choice_span $cells]} {
-        set d [expr {$d + $unreached_cost}]
+      if {$reach + $::pin_wire * [llength $added] > [choice_span $cells]} {
+        set d [expr {$d + $::unreached_cost}]
       }
       if {$choice eq "" || $d < [lindex $choice 1]} {
         set choice [list $cells $d]
@@ -1424,10 +1437,12 @@ foreach name [dict keys $new_loads] {
           connect $iterm $copy
         }
         cover_net $copy
-        continue
+        return
       }
-      set choice [nearest_repeater $source]
-      puts "eco: warning: no repeater keeps the slew of $name in hand; the nearest to its driver serves"
+      # else the one that loads the driver least
+      set choice $least
+      puts [format "eco: warning: no repeater keeps the slew of %s in hand; the one that loads it least serves, %.2f ns by estimate" \
+        $name [lindex $least 1]]
     }
     set net [add_repeater $net $source $choice]
     foreach iterm $added {
@@ -1437,9 +1452,87 @@ foreach name [dict keys $new_loads] {
   cover_net $net
 }
 
+# Repeaters are taken first come, first served, so a net buffered late can find the clusters on
+# its way used up by earlier nets that had other ways, and be left with a stage beyond its span.
+# Such a round is undone, and each cluster that could have served that stage costs more in the
+# next round (as routers negotiate congestion): nets with another way then leave it to the net
+# that has none. The round with the least wire beyond reach stands: the first with none, else the
+# best of six, run again.
+# A step under what one more item in a repeater's reach is worth (40) moves a repeater to another
+# cluster that reaches as much, rather than into a chain of repeaters that reach less.
+set history_step 30.0
+set buffer_rounds 6
+set cluster_history {}
+proc history_cost {cluster} {
+  return [expr {[dict exists $::cluster_history $cluster] ? $::history_step * [dict get $::cluster_history $cluster] : 0.0}]
+}
+# the place of each cluster's repeater cells, used or not
+set cluster_spot {}
+foreach row $spare_rows {
+  lassign $row cluster name master x y
+  if {$master eq "sky130_fd_sc_hd__and2_1"} {
+    dict set cluster_spot $cluster [list $x $y]
+  }
+}
+proc blame_clusters {source far_point far_distance} {
+  dict for {cluster spot} $::cluster_spot {
+    if {[distance $spot $far_point] <= [dict get $::drive_span sky130_fd_sc_hd__and2_1] && \
+        $far_distance - [distance $spot $source] > 10.0} {
+      dict incr ::cluster_history $cluster
+    }
+  }
+}
+
+set patch_state [list $free $used_by $touched $new_loads]
+set best_round ""
+set last 0
+for {set round 1} {1} {incr round} {
+  set repeaters 0
+  set repeater_count {}
+  set far_repeaters {}
+  odb::dbDatabase_beginEco $block
+  foreach name [dict keys $new_loads] {
+    buffer_net $name
+  }
+  odb::dbDatabase_endEco $block
+  set beyond 0.0
+  foreach entry $far_repeaters {
+    set beyond [expr {$beyond + [lindex $entry 1]}]
+  }
+  puts [format "eco: buffering round %d, %d nets left beyond reach by %.0f um in all, %d repeaters" \
+    $round [llength $far_repeaters] $beyond $repeaters]
+  foreach entry $far_repeaters {
+    puts [format "eco:   %s, %.1f um beyond" [lindex $entry 0] [lindex $entry 1]]
+  }
+  if {$best_round eq "" || $beyond < [lindex $best_round 1] - 1e-6} {
+    set best_round [list $round $beyond $cluster_history]
+  }
+  if {$last || [llength $far_repeaters] == 0 || ($round >= $buffer_rounds && [lindex $best_round 0] == $round)} {
+    break
+  }
+  odb::dbDatabase_undoEco $block
+  lassign $patch_state free used_by touched new_loads
+  if {$round >= $buffer_rounds} {
+    set cluster_history [lindex $best_round 2]
+    set last 1
+    puts "eco: buffering as in round [lindex $best_round 0], the best"
+    continue
+  }
+  foreach entry $far_repeaters {
+    blame_clusters {*}[lrange $entry 2 4]
+  }
+}
+
 puts "eco: $repeaters repeaters on long nets"
 foreach entry $far_repeaters {
-  puts "eco: warning: $entry"
+  lassign $entry net_name beyond source far_point far_distance kind
+  if {$kind eq "short"} {
+    puts [format "eco: warning: %s: no free repeater reaches %.0f um out within its span; the nearest is %.1f um beyond it" \
+      $net_name $far_distance $beyond]
+  } else {
+    puts [format "eco: warning: %s: no free repeater nearer to its driver reaches %.0f um out, %.1f um beyond its span" \
+      $net_name $far_distance $beyond]
+  }
 }
 
 # Routing of the touched nets alone
