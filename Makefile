@@ -295,7 +295,7 @@ signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-revb || status=1; \
-	echo "signoff: $$([ $$status = 0 ] && echo "no run or check failed; each verdict is above, and an open item stands in signoff/pending" || echo "a run or check failed")"; \
+	echo "signoff: $$([ $$status = 0 ] && echo "no run or check failed; each verdict is above, and an open item, if any, stands in signoff/pending" || echo "a run or check failed")"; \
 	exit $$status
 
 signoff-revb: revb-route revb-gds revb-views

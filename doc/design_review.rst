@@ -292,7 +292,7 @@ these findings.
      - run r10
    * - C8
      - medium
-     - Open. Both changes take their inputs from the same few clusters (x 900 to 1,200 um, y 360 to 640 um), which the mux tree, its select repeaters and the backlog gates use up. One net is left over: the repeater that taps the bit-20 flop of profile 3 runs 283 um to its mux (0.789 ns at ss, run r10).
-     - Not found in this ECO: the mux wants to stand nearer its data bits, which the wire-weighted assignment does not choose. It stands in ``signoff/pending``.
-     - run r10, pending
+     - Both changes take their inputs from the same few clusters (x 900 to 1,200 um, y 360 to 640 um). The buffering took repeaters first come, first served, so the select repeaters of the mux tree used up the cluster beside the bit-20 flops, and the repeater that taps the bit-20 flop of profile 3 was left 283 um from its mux (0.789 ns at ss, run r10). A net with no repeater in reach was left unbuffered even where one fell only a few um short.
+     - Buffering runs in rounds: a round that leaves a stage beyond its span is undone, and each cluster that could have served that stage costs more in the next round, so that nets with another way leave it to the net that has none; the best of six rounds stands. Where no repeater reaches within its span, the one that falls least short serves. The reorder step now ends with no stage beyond reach.
+     - run r11, revision B sign-off
 

@@ -355,6 +355,7 @@ release times of one flow        never fall from packet to packet  can fall wher
   returning its head. Beyond that a head can read as future and leave up to
   100.7 ms late. Without ``reorder`` the base limit of 655,360 ticks
   (167.8 ms) holds (*boryeong-drs specification*, Metal-only respin).
-* The two flops that revision B adds for ``backlog`` are spare flops outside
+* The three flops that revision B adds, one for ``reorder`` (the sample of
+  the selected profile's bit) and two for ``backlog``, are spare flops outside
   the scan chains, so scan does not reach them. The eight chains, their order
   and their lengths are the same in both revisions.

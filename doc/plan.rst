@@ -588,8 +588,8 @@ slack to spare. The slack of that path is given by the revision B sign-off.
 A spare flop has no reset pin and is clocked by the ungated clk_core tree
 (*Sizes*), so any new state that a core reset clears is cleared as data, at
 every clk_core edge while the synchronized core reset is asserted. Revision B
-uses two spare flops, the backlog flag and the flop that remembers a release
-transfer. They stay outside the scan chains, with SCE and SCD still tied low,
+uses three spare flops: the flop that samples the reorder mux, the backlog flag
+and the flop that remembers a release transfer. They stay outside the scan chains, with SCE and SCD still tied low,
 and are the block's only unscanned flops. Putting them in a chain would mean
 re-stitching it in metal through the scan-in and scan-out of neighbouring chain
 flops, which changes the base chains' order and the chain lengths that the

@@ -23,11 +23,11 @@ drs_revb,core_area_um2,5.1621e+06
 drs_revb,die_area_um2,5.28078e+06
 drs_revb,excepted_endpoints,370
 drs_revb,exceptions,11
-drs_revb,hold_slack_ns,0.098978
+drs_revb,hold_slack_ns,0.101424
 drs_revb,max_delays_ns,12
 drs_revb,period_ns,12.82
-drs_revb,power_mw,83.4323
-drs_revb,setup_slack_ns,0.402796
+drs_revb,power_mw,83.4322
+drs_revb,setup_slack_ns,0.404901
 drs_revb,synth_cells,18629
 drs_revb,timed_endpoints,29443
-drs_revb,wire_length_um,2.50061e+06
+drs_revb,wire_length_um,2.50123e+06
