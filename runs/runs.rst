@@ -25,6 +25,8 @@ r09    c4e5e80 (both)            signoff   +0.400,   0.000     +0.101    0      
 r10    02d4b38 (revision B)      signoff   +0.403    0.000     +0.099    0          0      363,866      r10_revb_signoff
 r11    051d9c5 (both)            signoff   +0.400,   0.000     +0.101    0          0      363,866      r11_signoff
                                            +0.405
+r12    d65d8da (both)            release   +0.400,   0.000     +0.101    0          0      363,866      r12_release
+                                           +0.405
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -37,5 +39,6 @@ r09 rebuilds and signs off both revisions from a clean checkout with the reworke
 ``SIGNOFF PASS`` as in r06, revision B ``SIGNOFF OPEN`` on 4 slew pins at ss (from 20 and one
 load pin). r10 signs off revision B alone after the next ECO change: ``SIGNOFF OPEN`` on 2 slew
 pins at ss, one net. r11 rebuilds and signs off both revisions from a clean checkout after the
-ECO's buffering rounds: ``SIGNOFF PASS`` for the base and for revision B. Each record holds the excerpts of its
+ECO's buffering rounds: ``SIGNOFF PASS`` for the base and for revision B. r12 passes the release bars on both
+revisions: release 1.0. Each record holds the excerpts of its
 reports and the layout picture.
