@@ -11,6 +11,8 @@ SHELL := bash
 	picture ci clean cts route gds views signoff signoff-revb release check-spares check-clocks scan-shift reset-x own-checks FORCE
 
 BUILD ?= build
+# Sign-off runs may take more jobs than the flow, whose thread count its results depend on.
+SIGNOFF_JOBS ?= $(THREADS)
 OUT := $(BUILD)/drs
 KIT := $(BUILD)/kit
 LOGS := $(OUT)/logs
@@ -199,7 +201,7 @@ $(VIEWS)/$(TOP)_spares.csv: $(OUT)/final.odb
 	@test -s $(OUT)/reports/10_spares.csv || { echo "views: no spare map from 10_eco"; exit 1; }
 	cp $(OUT)/reports/10_spares.csv $@
 
-views: $(VIEW_FILES) revb-views
+views: $(VIEW_FILES) revb-views p4-views
 
 # CI stops after the chains are stitched on the first global placement.
 ci-flow: $(OUT)/4_scan_stitch.def $(OUT)/4_scan_stitch.v
@@ -226,7 +228,7 @@ equiv-flow: $(OUT)/4_scan_stitch.v
 
 # sign-off on the placed database
 early: $(OUT)/4_scan_stitch.def
-	signoff run signoff/drs.toml --early $< --out $(BUILD)/signoff/drs.early -j $(THREADS)
+	signoff run signoff/drs.toml --early $< --out $(BUILD)/signoff/drs.early -j $(SIGNOFF_JOBS)
 
 # The faulty DEF of tests/cases must fail every item it breaks.
 check-floorplan: $(OUT)/4_scan_stitch.def
@@ -241,11 +243,14 @@ check-floorplan: $(OUT)/4_scan_stitch.def
 # The testbench and the flow are independent, so a failure of one still lets the other report.
 ci:
 	@failed=""; passed=0; \
-	if signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/drs.ci -j $(THREADS); \
+	if signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/drs.ci -j $(SIGNOFF_JOBS); \
 		then passed=$$((passed + 1)); else failed="$$failed bench"; fi; \
 	if $(MAKE) revb-src && signoff run signoff/drs_revb.toml --only lock,design,bench,coverage,mutants \
-		--out $(BUILD)/signoff/drs_revb.ci -j $(THREADS); \
+		--out $(BUILD)/signoff/drs_revb.ci -j $(SIGNOFF_JOBS); \
 		then passed=$$((passed + 1)); else failed="$$failed revb-bench"; fi; \
+	if $(MAKE) p4-src && signoff run signoff/drs_p4.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/drs_p4.ci -j $(SIGNOFF_JOBS); \
+		then passed=$$((passed + 1)); else failed="$$failed p4-bench"; fi; \
 	if $(MAKE) ci-flow; then \
 		passed=$$((passed + 1)); \
 		for step in equiv early check-floorplan; do \
@@ -289,33 +294,39 @@ check-clocks: $(VIEW_FILES)
 
 own-checks: check-floorplan check-spares check-clocks scan-shift reset-x
 
-# whole sign-off of the base, then its own checks, then the same for revision B with its proofs and XOR
+# whole sign-off of the base, then its own checks, then the same for revision B with its proofs and
+# XOR, then for D4 with its proof, and last the check that the base and revision B are release 1.0's
 signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	@status=0; \
-	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-revb || status=1; \
+	$(MAKE) signoff-p4 || status=1; \
+	$(MAKE) release-hashes || status=1; \
 	echo "signoff: $$([ $$status = 0 ] && echo "no run or check failed; each verdict is above, and an open item, if any, stands in signoff/pending" || echo "a run or check failed")"; \
 	exit $$status
 
 signoff-revb: revb-route revb-gds revb-views
 	@status=0; \
-	signoff run signoff/drs_revb.toml --out $(BUILD)/signoff/drs_revb -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/drs_revb.toml --out $(BUILD)/signoff/drs_revb -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for step in revb-check revb-equiv revb-xor revb-own-checks; do $(MAKE) $$step || status=1; done; \
 	exit $$status
 
-# The release bars, on both configurations. A release compares with runs/signoff.csv, so
+# The release bars, on the three configurations. A release compares with runs/signoff.csv, so
 # make signoff SIGNOFF_FLAGS=--record comes first, in a run of its own.
-release: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) revb-route revb-gds revb-views
+release: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) revb-route revb-gds revb-views \
+	p4-synth p4-route p4-gds p4-views
 	@status=0; \
-	signoff run signoff/drs.toml --release --out $(BUILD)/signoff/drs.release -j $(THREADS) || status=1; \
-	signoff run signoff/drs_revb.toml --release --out $(BUILD)/signoff/drs_revb.release -j $(THREADS) || status=1; \
+	signoff run signoff/drs.toml --release --out $(BUILD)/signoff/drs.release -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/drs_revb.toml --release --out $(BUILD)/signoff/drs_revb.release -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/drs_p4.toml -D build=$(BUILD) --release --out $(BUILD)/signoff/drs_p4.release -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # revision B and the reports have makefiles of their own
 include $(sort $(wildcard mk/*.mk))
 
 clean:
-	rm -rf $(OUT) $(KIT) $(BUILD)/revb $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs_revb.ci $(BUILD)/signoff/drs.early
+	rm -rf $(OUT) $(KIT) $(BUILD)/revb $(BUILD)/p4 $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs_revb.ci \
+		$(BUILD)/signoff/drs_p4.ci $(BUILD)/signoff/drs.early
 
 FORCE:
