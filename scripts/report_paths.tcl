@@ -88,6 +88,16 @@ set sram [dict create \
   FS0 u_jitter.g_state\[0\].u_fs.u_macro FS1 u_jitter.g_state\[1\].u_fs.u_macro \
   L6 u_heap.u_l6.u_macro L7 u_heap.u_l7.u_macro L8 u_heap.u_l8.u_macro L9 u_heap.u_l9.u_macro]
 
+# D4 (DRS_CONFIG p4) has no CDF1, and its reorder bit is in the RTL, so it has classes of its
+# own for that bit and none of the base's respin touch points.
+set config [expr {[info exists ::env(DRS_CONFIG)] ? $::env(DRS_CONFIG) : "base"}]
+if {$config ni {base p4}} {
+  error "paths: DRS_CONFIG $config is neither base nor p4"
+}
+if {$config eq "p4"} {
+  set sram [dict remove $sram CDF1]
+}
+
 set classes {}
 proc class {name modes checks from to {through {}}} {
   lappend ::classes [list $name $modes $checks $from $to $through]
@@ -121,7 +131,7 @@ class "root due to rel_valid" {func shift} {max min} {cells u_heap.u_schedule.sc
 class "release handshake" {func shift} {max min} {cells u_heap.rel_valid_q* ports rel_ready} {}
 
 # delay lookup and flow state
-foreach table {CDF0 CDF1} {
+foreach table [lsearch -all -inline [dict keys $sram] CDF*] {
   class "$table read to interpolation" {func shift} {max min} [list cells [dict get $sram $table]] \
     {data u_delay.entry_low* data u_delay.entry_high*}
 }
@@ -133,6 +143,10 @@ foreach state {FS0 FS1} {
 class "forward compare" {func shift} {max min} {} {data u_jitter.forward$*}
 class "forward select" {func shift} {max min} {cells u_jitter.forward$*} flops
 class "clamp select" {func shift} {max min} {cells u_jitter.order_clamp$*} {}
+if {$config eq "p4"} {
+  class "profile reorder bits to sample" {func shift} {max min} {cells u_regs.g_profile*word\[20\]$*} {data u_jitter.reorder$*}
+  class "reorder bit to clamp select" {func shift} {max min} {cells u_jitter.reorder$*} {}
+}
 
 # ingress and ports
 class "ingress" {func shift} {max min} registers {data u_ingress.*}
@@ -347,41 +361,6 @@ if {$mode eq "func" && [dict get $corner_role $corner] eq "slow"} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
   }
 
-  # spare clusters, each at the mean of its cells' centres
-  if {![file exists $spare_map]} {
-    error "paths: $spare_map is missing; make views first"
-  }
-  set spare_cells [dict create]
-  set map [open $spare_map]
-  gets $map
-  while {[gets $map line] >= 0} {
-    lassign [split $line ,] cluster instance
-    dict lappend spare_cells $cluster [centre $instance]
-  }
-  close $map
-  set clusters [dict create]
-  dict for {cluster points} $spare_cells {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    dict set clusters $cluster [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  }
-  if {[dict size $clusters] == 0} {
-    error "paths: $spare_map lists no spare cluster"
-  }
-
-  proc distance {a b} {
-    return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
-  }
-
-  # {distance cluster}, nearest first
-  proc ranked_clusters {place} {
-    set ranked {}
-    dict for {cluster centre} $::clusters {
-      lappend ranked [list [distance $place $centre] $cluster]
-    }
-    return [lsort -real -index 0 $ranked]
-  }
-
   proc worst_setup {args} {
     set path_end [worst_path max {*}$args]
     if {$path_end eq ""} {
@@ -390,72 +369,109 @@ if {$mode eq "func" && [dict get $corner_role $corner] eq "slow"} {
     return [breakdown $path_end max]
   }
 
-  # root_due has no net of its own after synthesis: its driver is the last pin that the worst
-  # paths from the scheduler time into rel_valid_q and into status bit 2 share.
-  set due_sources [concat [get_cells u_heap.u_schedule.sched_q*] [get_cells u_heap.root_entry_q*]]
-  set shared {}
-  set pin_lists {}
-  foreach sink {u_heap.rel_valid_q* u_regs.register_read_data\[2\]*} {
-    set path_end [worst_path max -from $due_sources -to [data_pins [get_cells $sink]]]
-    if {$path_end eq ""} {
-      error "paths: no path from the scheduler time to $sink"
+  if {$config eq "base"} {
+    # spare clusters, each at the mean of its cells' centres
+    if {![file exists $spare_map]} {
+      error "paths: $spare_map is missing; make views first"
     }
-    lappend pin_lists [lmap point [get_property $path_end points] {get_full_name [get_property $point pin]}]
-  }
-  foreach pin [lindex $pin_lists 0] {
-    if {$pin in [lindex $pin_lists 1] && [get_property [get_pins $pin] direction] eq "output"} {
-      set shared $pin
+    set spare_cells [dict create]
+    set map [open $spare_map]
+    gets $map
+    while {[gets $map line] >= 0} {
+      lassign [split $line ,] cluster instance
+      dict lappend spare_cells $cluster [centre $instance]
     }
-  }
-  if {$shared eq ""} {
-    error "paths: the paths into rel_valid_q and status bit 2 share no pin"
-  }
+    close $map
+    set clusters [dict create]
+    dict for {cluster points} $spare_cells {
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      dict set clusters $cluster [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    if {[dict size $clusters] == 0} {
+      error "paths: $spare_map lists no spare cluster"
+    }
 
-  # name, place, the pin whose arrival a tap sees, worst setup path
-  set rel_ready_box [[[ord::get_db_block] findBTerm rel_ready] getBBox]
-  set status_flop [get_cells u_regs.register_read_data\[3\]$*]
-  set touch_points [list \
-    "clamp select" [centre u_jitter.order_clamp$*] [get_pins u_jitter.order_clamp$*/Q] \
-      [worst_setup -from [get_cells u_jitter.order_clamp$*]] \
-    "root_due ($shared)" [centre [file dirname $shared]] [get_pins $shared] [worst_setup -through [get_pins $shared]] \
-    "rel_valid_q" [centre u_heap.rel_valid_q$*] [get_pins u_heap.rel_valid_q$*/Q] \
-      [worst_setup -through [get_pins u_heap.rel_valid_q$*/Q]] \
-    "rel_ready" [list [expr {([$rel_ready_box xMin] + [$rel_ready_box xMax]) / 2.0 / $units}] \
-      [expr {([$rel_ready_box yMin] + [$rel_ready_box yMax]) / 2.0 / $units}]] [get_ports rel_ready] \
-      [worst_setup -from [get_ports rel_ready]] \
-    "status bit 3" [centre $status_flop] [data_pins $status_flop] [worst_setup -to [data_pins $status_flop]]]
+    proc distance {a b} {
+      return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+    }
 
-  say ""
-  say "respin touch points at $corner, mode $mode (place in um, distance to a cluster's centre, latest arrival in ns)"
-  say [format "%-34s %8s %8s %18s %8s %9s  %s" "touch point" slack arrival place cluster distance "worst path"]
-  foreach {name place pin row} $touch_points {
-    lassign [lindex [ranked_clusters $place] 0] nearest cluster
-    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-    say [format "%-34s %+8.3f %8.3f %8.1f, %7.1f %8s %9.1f  %s -> %s" $name [dict get $row slack] $arrival {*}$place \
-      $cluster $nearest [dict get $row start] [dict get $row end]]
-  }
+    # {distance cluster}, nearest first
+    proc ranked_clusters {place} {
+      set ranked {}
+      dict for {cluster centre} $::clusters {
+        lappend ranked [list [distance $place $centre] $cluster]
+      }
+      return [lsort -real -index 0 $ranked]
+    }
 
-  # reorder select: an 8:1 mux of the profile words' bit 20 takes seven mux2, one a cluster
-  set reorder_places {}
-  for {set profile 0} {$profile < 8} {incr profile} {
-    lappend reorder_places [centre u_regs.g_profile\[$profile\].g_word.word\[20\]$*]
-  }
-  set centroid [list \
-    [expr {[tcl::mathop::+ {*}[lmap place $reorder_places {lindex $place 0}]] / 8.0}] \
-    [expr {[tcl::mathop::+ {*}[lmap place $reorder_places {lindex $place 1}]] / 8.0}]]
-  set spread [tcl::mathfunc::max {*}[lmap place $reorder_places {distance $place $centroid}]]
-  set ranked [ranked_clusters $centroid]
-  if {[llength $ranked] < 7} {
-    error "paths: fewer than seven spare clusters"
-  }
-  say [format "reorder bits (profile word bit 20): centroid %.1f, %.1f um, flops within %.1f um of it" {*}$centroid $spread]
-  say [format "  nearest cluster %s at %.1f um, seventh nearest %s at %.1f um, order_clamp %.1f um away" \
-    [lindex $ranked 0 1] [lindex $ranked 0 0] [lindex $ranked 6 1] [lindex $ranked 6 0] \
-    [distance $centroid [centre u_jitter.order_clamp$*]]]
+    # root_due has no net of its own after synthesis: its driver is the last pin that the worst
+    # paths from the scheduler time into rel_valid_q and into status bit 2 share.
+    set due_sources [concat [get_cells u_heap.u_schedule.sched_q*] [get_cells u_heap.root_entry_q*]]
+    set shared {}
+    set pin_lists {}
+    foreach sink {u_heap.rel_valid_q* u_regs.register_read_data\[2\]*} {
+      set path_end [worst_path max -from $due_sources -to [data_pins [get_cells $sink]]]
+      if {$path_end eq ""} {
+        error "paths: no path from the scheduler time to $sink"
+      }
+      lappend pin_lists [lmap point [get_property $path_end points] {get_full_name [get_property $point pin]}]
+    }
+    foreach pin [lindex $pin_lists 0] {
+      if {$pin in [lindex $pin_lists 1] && [get_property [get_pins $pin] direction] eq "output"} {
+        set shared $pin
+      }
+    }
+    if {$shared eq ""} {
+      error "paths: the paths into rel_valid_q and status bit 2 share no pin"
+    }
 
-  set clamp_slack [dict get [lindex $touch_points 3] slack]
-  say [format "clamp select: %+.3f ns of setup slack, %s the 1 ns that the respin asks for" $clamp_slack \
-    [expr {$clamp_slack >= 1.0 ? "above" : "BELOW"}]]
+    # name, place, the pin whose arrival a tap sees, worst setup path
+    set rel_ready_box [[[ord::get_db_block] findBTerm rel_ready] getBBox]
+    set status_flop [get_cells u_regs.register_read_data\[3\]$*]
+    set touch_points [list \
+      "clamp select" [centre u_jitter.order_clamp$*] [get_pins u_jitter.order_clamp$*/Q] \
+        [worst_setup -from [get_cells u_jitter.order_clamp$*]] \
+      "root_due ($shared)" [centre [file dirname $shared]] [get_pins $shared] [worst_setup -through [get_pins $shared]] \
+      "rel_valid_q" [centre u_heap.rel_valid_q$*] [get_pins u_heap.rel_valid_q$*/Q] \
+        [worst_setup -through [get_pins u_heap.rel_valid_q$*/Q]] \
+      "rel_ready" [list [expr {([$rel_ready_box xMin] + [$rel_ready_box xMax]) / 2.0 / $units}] \
+        [expr {([$rel_ready_box yMin] + [$rel_ready_box yMax]) / 2.0 / $units}]] [get_ports rel_ready] \
+        [worst_setup -from [get_ports rel_ready]] \
+      "status bit 3" [centre $status_flop] [data_pins $status_flop] [worst_setup -to [data_pins $status_flop]]]
+
+    say ""
+    say "respin touch points at $corner, mode $mode (place in um, distance to a cluster's centre, latest arrival in ns)"
+    say [format "%-34s %8s %8s %18s %8s %9s  %s" "touch point" slack arrival place cluster distance "worst path"]
+    foreach {name place pin row} $touch_points {
+      lassign [lindex [ranked_clusters $place] 0] nearest cluster
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      say [format "%-34s %+8.3f %8.3f %8.1f, %7.1f %8s %9.1f  %s -> %s" $name [dict get $row slack] $arrival {*}$place \
+        $cluster $nearest [dict get $row start] [dict get $row end]]
+    }
+
+    # reorder select: an 8:1 mux of the profile words' bit 20 takes seven mux2, one a cluster
+    set reorder_places {}
+    for {set profile 0} {$profile < 8} {incr profile} {
+      lappend reorder_places [centre u_regs.g_profile\[$profile\].g_word.word\[20\]$*]
+    }
+    set centroid [list \
+      [expr {[tcl::mathop::+ {*}[lmap place $reorder_places {lindex $place 0}]] / 8.0}] \
+      [expr {[tcl::mathop::+ {*}[lmap place $reorder_places {lindex $place 1}]] / 8.0}]]
+    set spread [tcl::mathfunc::max {*}[lmap place $reorder_places {distance $place $centroid}]]
+    set ranked [ranked_clusters $centroid]
+    if {[llength $ranked] < 7} {
+      error "paths: fewer than seven spare clusters"
+    }
+    say [format "reorder bits (profile word bit 20): centroid %.1f, %.1f um, flops within %.1f um of it" {*}$centroid $spread]
+    say [format "  nearest cluster %s at %.1f um, seventh nearest %s at %.1f um, order_clamp %.1f um away" \
+      [lindex $ranked 0 1] [lindex $ranked 0 0] [lindex $ranked 6 1] [lindex $ranked 6 0] \
+      [distance $centroid [centre u_jitter.order_clamp$*]]]
+
+    set clamp_slack [dict get [lindex $touch_points 3] slack]
+    say [format "clamp select: %+.3f ns of setup slack, %s the 1 ns that the respin asks for" $clamp_slack \
+      [expr {$clamp_slack >= 1.0 ? "above" : "BELOW"}]]
+  }
 
   # SRAM read margin
   # The largest clock-to-output that still meets setup is the derated one in use plus the
