@@ -1,6 +1,6 @@
 --- a/tb/drs_bench_pkg.sv
 +++ b/tb/drs_bench_pkg.sv
-@@ -29,6 +29,8 @@
+@@ -32,6 +32,8 @@
    localparam logic [31:0] STATUS_INIT = 32'h1;
    localparam logic [31:0] STATUS_OVERDUE = 32'h2;
    localparam logic [31:0] STATUS_ROOT_DUE = 32'h4;
@@ -9,7 +9,7 @@
  
    // ring frames
    localparam logic [1:0] OP_READ = 2'd0;
-@@ -86,6 +88,20 @@
+@@ -100,6 +102,20 @@
      return state;
    endfunction
  
@@ -32,7 +32,7 @@
      return int'(product[23:17]);
 --- a/tb/drs_tb.sv
 +++ b/tb/drs_tb.sv
-@@ -304,9 +304,12 @@
+@@ -308,9 +308,12 @@
      logic [1:0] status;
      logic [31:0] value;
      bit lost;
@@ -45,7 +45,7 @@
      if (lost || status != expect_status)
        fail($sformatf("write %h to %h: status %0d, expected %0d", data, address, status, expect_status));
      if (!lost && status == FRAME_SERVED) u_model.write_register(address, data);
-@@ -327,6 +330,18 @@
+@@ -331,6 +334,18 @@
        fail($sformatf("register %h %s reads %h, expected %h", address, what, value, expected));
    endtask
  
@@ -61,10 +61,10 @@
 +      fail($sformatf("STATUS %s reads %h, backlog should be %0d", what, value, known));
 +  endtask
 +
-   task automatic check_count(logic [15:0] address, longint low, longint high, string what);
+   // an unmapped address: error and data 0
+   task automatic check_absent(logic [15:0] address);
      logic [31:0] value;
-     ring_read(address, value);
-@@ -396,7 +411,7 @@
+@@ -408,7 +423,7 @@
      u_ring.check_reset = 1;
      wait_init();
      clear_counts();
@@ -73,16 +73,16 @@
    endtask
  
    // one reset pulse of the minimum length; which: 1 core, 2 ring, 3 both
-@@ -599,7 +614,7 @@
-     settle();
+@@ -612,7 +627,7 @@
      drain(20000);
+     if (u_buffer.latency_checks == 0) fail("no release latency measured in the workload");
      check_counters();
 -    check_register(REG_STATUS, 0, "after the workload");
 +    check_status(0, "after the workload");
    endtask
  
    // random valid and ready on every link
-@@ -989,7 +1004,7 @@
+@@ -1004,7 +1019,7 @@
  
      advance_now(root_time - 20'd64, 1 << 14);
      ring_write(REG_STATUS, STATUS_OVERDUE);
@@ -91,7 +91,7 @@
      u_buffer.rel_hold = 1;
      inject_wait(flow, root_time - 20'd1);
      inject_wait(flow + 1, root_time);
-@@ -1000,13 +1015,13 @@
+@@ -1015,13 +1030,13 @@
      wait_cycles(8);
      ready_cycles(high);
      if (high == 0) fail($sformatf("desc_ready low with now at root %0h + 2^17", root_time));
@@ -107,7 +107,7 @@
  
      u_buffer.rel_hold = 0;
      while (!u_buffer.idle() && waited < 200) begin
-@@ -1018,7 +1033,7 @@
+@@ -1033,7 +1048,7 @@
      ready_cycles(high);
      if (high == 0) fail("desc_ready still low with the heap empty");
      ring_write(REG_STATUS, STATUS_OVERDUE);
@@ -116,7 +116,7 @@
    endtask
  
    // A stall of more than 2^24 ticks saturates the lag, and desc_ready waits for an empty heap.
-@@ -1033,7 +1048,7 @@
+@@ -1048,7 +1063,7 @@
      wait_cycles(8);
      ready_cycles(high);
      if (high != 0) fail("desc_ready high with the lag saturated");
@@ -125,7 +125,7 @@
      u_buffer.rel_hold = 0;
      while (!u_buffer.idle() && waited < 200) begin
        @(posedge clk_core);
-@@ -1044,7 +1059,7 @@
+@@ -1059,7 +1074,7 @@
      ready_cycles(high);
      if (high == 0) fail("desc_ready still low with the heap empty after a saturated lag");
      ring_write(REG_STATUS, STATUS_OVERDUE);
@@ -134,7 +134,7 @@
    endtask
  
    // A head returned far older than sched while now runs reaches the root after
-@@ -1061,7 +1076,7 @@
+@@ -1076,7 +1091,7 @@
      now_mode = NOW_HOLD;
      drain(2000);
      ring_write(REG_STATUS, STATUS_OVERDUE);
@@ -143,7 +143,7 @@
    endtask
  
    // Heads fill an empty heap depth first, even child first, up to level-6 node 50.
-@@ -1152,7 +1167,7 @@
+@@ -1167,7 +1182,7 @@
      end
      check_count(REG_CNT_HEAD, u_buffer.count_head, u_buffer.count_head, "CNT_HEAD with the heap full");
      check_count(REG_CNT_HEAD_FLOW0, u_buffer.count_head_flow0, u_buffer.count_head_flow0, "CNT_HEAD_FLOW0");
@@ -152,7 +152,7 @@
      move_now(desc_now + 3200, 16);
      drain(10000);
      if (u_buffer.released_log.size() != 1023) fail($sformatf("%0d releases, expected 1023", u_buffer.released_log.size()));
-@@ -1211,7 +1226,7 @@
+@@ -1228,7 +1243,7 @@
  
      // reset values
      check_register(REG_ID, BLOCK_ID);
@@ -161,8 +161,8 @@
      check_register(REG_SEED_DELAY, DELAY_SEED);
      check_register(REG_SEED_JITTER, JITTER_SEED);
      foreach (counters[i]) check_register(counters[i], 0);
-@@ -1267,7 +1282,7 @@
-       check_register(REG_CDF + 16'd700, saturated[i][1], $sformatf("(after a write of %h)", saturated[i][0]));
+@@ -1311,7 +1326,7 @@
+       check_register(REG_CDF + 16'(SATURATED_ROW), saturated[i][1], $sformatf("(after a write of %h)", saturated[i][0]));
      end
      ring_write(REG_STATUS, 32'hFFFFFFFF);
 -    check_register(REG_STATUS, 0);
@@ -170,7 +170,7 @@
      foreach (unmapped[i]) begin
        ring_read(unmapped[i], value, FRAME_ERROR);
        ring_write(unmapped[i], 32'h5A5A5A5A, FRAME_ERROR);
-@@ -1338,6 +1353,511 @@
+@@ -1389,6 +1404,512 @@
      check_counters();
    endtask
  
@@ -185,9 +185,9 @@
 +
 +    if (tables) begin
 +      foreach (largest[i]) largest[i] = TABLE_MAX;
-+      load_table(4, largest);
-+      ring_write(REG_PROFILE + 4, 2047 << 8 | 1 << 19 | PROFILE_REORDER);
-+      ring_write(REG_PROFILE + 5, PROFILE_REORDER);
++      load_table(profile_selected(4), largest);
++      ring_write(REG_PROFILE + 16'(profile_selected(4)), 2047 << 8 | 1 << 19 | PROFILE_REORDER);
++      ring_write(REG_PROFILE + 16'(profile_selected(5)), PROFILE_REORDER);
 +    end
 +    ring_write(REG_CNT_ORDER_CLAMP, 0);
 +
@@ -268,6 +268,7 @@
 +    ring_write(REG_PROFILE + 2, word_two);
 +
 +    u_parser.profile_weights = '{0, 1, 1, 0, 0, 0, 0, 0};
++    if (PROFILES == 4) u_parser.profile_weights = '{0, 1, 1, 0, 0, 1, 1, 0};
 +    u_parser.hot_flows = '{20, 21, 22, 23};
 +    u_parser.hot_percent = 60;
 +    u_parser.flow0_percent = 1;
@@ -291,7 +292,7 @@
 +  endtask
 +
 +  task automatic test_reorder();
-+    run_case("tests/cases/reorder.hex", 300_000);
++    run_case(case_file("reorder"), 300_000);
 +    watchdog_cycles = cycle + 100_000;
 +    #(period_ns / 4.0);
 +    start(20'd0);
@@ -682,15 +683,15 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1354,9 +1874,12 @@
+@@ -1406,9 +1927,12 @@
        "core_reset": test_core_reset();
        "heap": test_heap();
        "ring": test_ring();
--      "vectors": run_case("tests/cases/random.hex", 1_500_000);
-+      "vectors": run_case("tests/cases/random_revb.hex", 1_500_000);
-       "draws": run_case("tests/cases/draws.hex", 400_000);
--      "overdue": run_case("tests/cases/overdue.hex", 200_000);
-+      "overdue": run_case("tests/cases/overdue_revb.hex", 200_000);
+-      "vectors": run_case(case_file("random"), 1_500_000);
++      "vectors": run_case(case_file("random_revb"), 1_500_000);
+       "draws": run_case(case_file("draws"), 400_000);
+-      "overdue": run_case(case_file("overdue"), 200_000);
++      "overdue": run_case(case_file("overdue_revb"), 200_000);
 +      "reorder": test_reorder();
 +      "reorder_stall": test_reorder_stall();
 +      "backlog": test_backlog();
@@ -764,15 +765,15 @@
          if (trace) $display("heap %0d: release flow %0d time %0d now %0d", cycle, flow, held_low[flow], now);
 --- a/tb/drs_tb_model.sv
 +++ b/tb/drs_tb_model.sv
-@@ -54,6 +54,7 @@
+@@ -55,6 +55,7 @@
    longint count_order_high;
    longint count_tag;
-   longint count_profile[8];
+   longint count_profile[PROFILES];
 +  longint count_bypass = 0;
  
    entry_t pending[$];
    entry_t expectations[$];
-@@ -215,6 +216,7 @@
+@@ -216,6 +217,7 @@
      bit age_any = 0;
      bit order_all = 1;
      bit order_any = 0;
@@ -780,9 +781,9 @@
      int matched_n = 0;
      int matched_delay = 0;
      int matched_jitter = 0;
-@@ -254,7 +256,8 @@
-     choices(1, profile * 128 + point + 1, entry.accepted, cycle, high_values);
-     choices(0, profile, entry.accepted, cycle, word_values);
+@@ -262,7 +264,8 @@
+       word_values = '{0};
+     end
  
 -    foreach (now_values[a]) foreach (word_values[w]) foreach (low_values[l]) foreach (high_values[h]) begin
 +    // reorder is read in the write-back cycle, so it may come from another word than the lookup's
@@ -790,7 +791,7 @@
        logic [19:0] arrival = arrival_of(word);
        logic [19:0] release_time;
        int age = signed20(now_values[a] - arrival);
-@@ -266,6 +269,8 @@
+@@ -274,6 +277,8 @@
        int delay = 0;
        int jitter = 0;
        bit order_clamp;
@@ -799,7 +800,7 @@
        if (age > WINDOW) arrival = now_values[a] - 20'(WINDOW);
        if (age < 0) arrival = now_values[a];
        if (enable) begin
-@@ -278,7 +283,8 @@
+@@ -286,7 +291,8 @@
  
        // order clamp against a last release time that the sweep may have raised
        order_clamp = 0;
@@ -809,7 +810,7 @@
          logic [19:0] least = later_of(release_time, flow_low[flow]);
          if (!earlier(seen, least) && !earlier(flow_high[flow], seen)) begin
            order_clamp = seen != release_time;
-@@ -302,6 +308,7 @@
+@@ -310,6 +316,7 @@
          age_any |= age_clamp;
          order_all &= order_clamp;
          order_any |= order_clamp;
@@ -817,7 +818,7 @@
        end
      end
  
-@@ -323,6 +330,7 @@
+@@ -331,6 +338,7 @@
      count_age_high += age_any;
      count_order_low += order_all;
      count_order_high += order_any;

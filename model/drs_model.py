@@ -120,11 +120,16 @@ class DescriptorPath:
 
     A flow's last release time is kept as a range (low, high): the sweep may have
     raised it to any now - 2^17 seen since the last packet, until now has stood
-    still long enough for a whole sweep pass (settle)."""
+    still long enough for a whole sweep pass (settle).
+
+    profiles (4 to 8) is the design's PROFILES: the tables, words and counters of
+    the others are unmapped."""
 
     def __init__(self, profiles=8, now=0):
+        if not 4 <= profiles <= 8:
+            raise ValueError(f"{profiles} profiles; the design takes 4 to 8")
         self.profiles = profiles
-        self.table = [None] * 1024
+        self.table = [None] * (128 * profiles)
         self.core_reset(now)
 
     def __deepcopy__(self, memo):
@@ -135,11 +140,11 @@ class DescriptorPath:
         return other
 
     def core_reset(self, now):
-        self.profile = [0] * 8
+        self.profile = [0] * self.profiles
         self.delay_state = DELAY_SEED
         self.jitter_state = JITTER_SEED
         self.count = {address: 0 for address in COUNTERS}
-        self.profile_count = [0] * 8
+        self.profile_count = [0] * self.profiles
         self.flow_n = [0] * 1024
         start = wrap(now - WINDOW)
         self.flow_last = [(start, start)] * 1024
@@ -171,6 +176,13 @@ class DescriptorPath:
     # registers
     def mapped_profile(self, index):
         return index < self.profiles
+
+    def selected(self, field):
+        """The profile that a descriptor's profile field selects, or None where that
+        profile does not exist. With four profiles the field's top bit is ignored."""
+        if self.profiles == 4:
+            return field & 3
+        return field if field < self.profiles else None
 
     def write(self, address, data):
         data &= MASK32
@@ -219,15 +231,16 @@ class DescriptorPath:
             if low != high:
                 raise Uncertain(f"flow {flow} last release lies between {low} and {high}")
             return SERVED, (self.flow_n[flow] & 0xFFF) << 20 | low
-        return ERROR, None
+        return ERROR, 0
 
     # descriptor path
     def draw(self, profile):
-        """Advance both LFSRs by one descriptor and return the raw draws."""
+        """Advance both LFSRs by one descriptor and return the raw draws. profile is
+        the one selected, None for one that does not exist."""
         self.delay_state = lfsr_leap(self.delay_state)
         self.jitter_state = lfsr_leap(self.jitter_state)
         point, fraction = lookup_point(self.delay_state)
-        row = (profile & (self.profiles - 1 if self.profiles == 4 else 7)) << 7 | point
+        row = None if profile is None else profile << 7 | point
         return point, fraction, row, jitter_sample(self.jitter_state)
 
     def accept(self, word, now=None):
@@ -237,12 +250,14 @@ class DescriptorPath:
             self.advance(now)
         now = self.now
         fields = descriptor_fields(word)
-        flow, profile, arrival = fields["flow"], fields["profile"], fields["arrival"]
+        flow, arrival = fields["flow"], fields["arrival"]
+        profile = self.selected(fields["profile"])
         self.count[CNT_DESC] += 1
         if flow == 0:
             self.count[CNT_DESC_FLOW0] += 1
             return None
-        self.profile_count[profile] += 1
+        if profile is not None:
+            self.profile_count[profile] += 1
 
         age = signed20(now - arrival)
         if age > WINDOW:
@@ -252,9 +267,10 @@ class DescriptorPath:
             arrival = now
             self.count[CNT_AGE_CLAMP] += 1
 
+        # A profile that does not exist acts as a disabled word of zeros.
         point, fraction, row, sample = self.draw(profile)
-        settings = profile_fields(self.profile[profile])
-        low, high = self.table[row], self.table[row + 1]
+        settings = profile_fields(0 if profile is None else self.profile[profile])
+        low, high = (None, None) if row is None else (self.table[row], self.table[row + 1])
         if settings["enable"] and (low is None or high is None):
             raise ValueError(f"profile {profile} reads table row {row} that was never written")
         delay = interpolate(low, high, fraction) if settings["enable"] else 0

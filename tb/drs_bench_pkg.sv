@@ -2,6 +2,9 @@
 
 package drs_bench_pkg;
 
+  // The bench cannot read drs_top's parameter, so the count is given here as well.
+  localparam int PROFILES = 8;
+
   localparam int WINDOW = 1 << 17;
   localparam int TABLE_MAX = 1 << 18;
   localparam logic [31:0] DELAY_SEED = 32'h2545F491;
@@ -59,6 +62,17 @@ package drs_bench_pkg;
 
   function automatic int profile_of(logic [63:0] word);
     return int'(word[29:27]);
+  endfunction
+
+  // profile that a descriptor's field selects, -1 where it does not exist
+  function automatic int profile_selected(int field);
+    if (PROFILES == 4) return field & 3;
+    return field < PROFILES ? field : -1;
+  endfunction
+
+  // case files carry the profile count in their names below eight
+  function automatic string case_file(string name);
+    return $sformatf("tests/cases/%s%s.hex", name, PROFILES == 8 ? "" : $sformatf("_p%0d", PROFILES));
   endfunction
 
   function automatic logic [19:0] arrival_of(logic [63:0] word);

@@ -11,6 +11,10 @@ module drs_tb;
   localparam int SWEEP_MIN = 512;
   localparam int SWEEP_MAX = 540;
 
+  // table rows of the reset and ring tests, 1000 and 700 with eight profiles
+  localparam int RESET_ROW = PROFILES * 128 - 24;
+  localparam int SATURATED_ROW = 700 % (PROFILES * 128);
+
   // case file records
   localparam int WRITE = 1;
   localparam int READ = 2;
@@ -327,6 +331,13 @@ module drs_tb;
       fail($sformatf("register %h %s reads %h, expected %h", address, what, value, expected));
   endtask
 
+  // an unmapped address: error and data 0
+  task automatic check_absent(logic [15:0] address);
+    logic [31:0] value;
+    ring_read(address, value, FRAME_ERROR);
+    if (value !== 0) fail($sformatf("unmapped register %h reads %h with its error, expected 0", address, value));
+  endtask
+
   task automatic check_count(logic [15:0] address, longint low, longint high, string what);
     logic [31:0] value;
     ring_read(address, value);
@@ -344,8 +355,9 @@ module drs_tb;
     check_count(REG_CNT_HEAD, u_buffer.count_head, u_buffer.count_head, "CNT_HEAD");
     check_count(REG_CNT_HEAD_FLOW0, u_buffer.count_head_flow0, u_buffer.count_head_flow0, "CNT_HEAD_FLOW0");
     check_count(REG_CNT_RELEASE, u_buffer.count_release, u_buffer.count_release, "CNT_RELEASE");
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < PROFILES; p++)
       check_count(REG_CNT_PROFILE + 16'(p), u_model.count_profile[p], u_model.count_profile[p], $sformatf("CNT_PROFILE[%0d]", p));
+    for (int p = PROFILES; p < 8; p++) check_absent(REG_CNT_PROFILE + 16'(p));
     check_register(REG_SEED_DELAY, u_model.delay_state, "(delay LFSR)");
     check_register(REG_SEED_JITTER, u_model.jitter_state, "(jitter LFSR)");
   endtask
@@ -570,9 +582,9 @@ module drs_tb;
     random_table(20, 400, values);
     load_table(0, values);
     random_table(5, 250, values);
-    load_table(5, values);
+    load_table(profile_selected(5), values);
     ring_write(REG_PROFILE + 0, 200 | 40 << 8 | 1 << 19);
-    ring_write(REG_PROFILE + 5, 64 | 300 << 8 | 1 << 19);
+    ring_write(REG_PROFILE + 16'(profile_selected(5)), 64 | 300 << 8 | 1 << 19);
     ring_write(REG_PROFILE + 2, 30 | 100 << 8);
     ring_write(REG_SEED_DELAY, 32'h1F2E3D4C);
     ring_write(REG_SEED_JITTER, 32'hC4D3E2F1);
@@ -598,6 +610,7 @@ module drs_tb;
     u_parser.stream = 0;
     settle();
     drain(20000);
+    if (u_buffer.latency_checks == 0) fail("no release latency measured in the workload");
     check_counters();
     check_register(REG_STATUS, 0, "after the workload");
   endtask
@@ -609,11 +622,13 @@ module drs_tb;
     watchdog_cycles = 120000;
     start(20'h40000);
     random_table(0, 200, values);
-    load_table(4, values);
-    ring_write(REG_PROFILE + 4, 128 | 100 << 8 | 1 << 19);
+    load_table(profile_selected(4), values);
+    ring_write(REG_PROFILE + 16'(profile_selected(4)), 128 | 100 << 8 | 1 << 19);
     ring_write(REG_PROFILE + 1, 77 | 900 << 8);
 
+    // Profile 3 takes random words without a table, so no descriptor may select it.
     u_parser.profile_weights = '{10, 10, 0, 0, 60, 0, 10, 10};
+    if (PROFILES == 4) u_parser.profile_weights[7] = 0;
     u_parser.offer_percent = 60;
     u_parser.hot_percent = 25;
     u_parser.flow0_percent = 3;
@@ -647,7 +662,7 @@ module drs_tb;
           end
           2: begin
             int point = next_random(128);
-            check_register(REG_CDF + 16'(4 * 128 + point), values[point], "(profile 4 table)");
+            check_register(REG_CDF + 16'(profile_selected(4) * 128 + point), values[point], "(profile 4 table)");
           end
           3: begin
             id = u_ring.post(frame(4'(1 + next_random(15)), OP_WRITE, FRAME_REQUEST, REG_PROFILE + 4, 32'hFFFF));
@@ -717,8 +732,8 @@ module drs_tb;
     @(posedge clk_ring);
     case (kind)
       0: id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_ID, 0));
-      1: id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_CDF + 1000, 0));
-      default: id = u_ring.post(frame(0, OP_WRITE, FRAME_REQUEST, REG_CDF + 1000, written));
+      1: id = u_ring.post(frame(0, OP_READ, FRAME_REQUEST, REG_CDF + RESET_ROW, 0));
+      default: id = u_ring.post(frame(0, OP_WRITE, FRAME_REQUEST, REG_CDF + RESET_ROW, written));
     endcase
     base = $realtime;
     #(offset * period_ns + 0.003);
@@ -737,7 +752,7 @@ module drs_tb;
       if (status == FRAME_ERROR && !(which & 1)) fail("frame answered with error in a ring reset alone");
       if (status == FRAME_SERVED && kind == 0 && response[31:0] != BLOCK_ID) fail($sformatf("ID read as %h", response[31:0]));
       if (status == FRAME_SERVED && kind == 1 && response[31:0] != cdf_value)
-        fail($sformatf("CDF[1000] read as %h, holds %h", response[31:0], cdf_value));
+        fail($sformatf("CDF[%0d] read as %h, holds %h", RESET_ROW, response[31:0], cdf_value));
       if (status == FRAME_SERVED && kind == 2) cdf_value = written;
       // The node takes the answer one ring edge before ring_out_valid shows it. A core
       // reset that falls before that edge must turn the claimed frame into an error.
@@ -765,13 +780,13 @@ module drs_tb;
     end
 
     if (kind == 2) begin
-      ring_read(REG_CDF + 1000, value);
-      if (value != cdf_value && value != written) fail($sformatf("CDF[1000] reads %h after a write met the reset", value));
+      ring_read(REG_CDF + RESET_ROW, value);
+      if (value != cdf_value && value != written) fail($sformatf("CDF[%0d] reads %h after a write met the reset", RESET_ROW, value));
       cdf_value = value;
       written = 32'(next_random(TABLE_MAX));
-      ring_write(REG_CDF + 1000, written);
+      ring_write(REG_CDF + RESET_ROW, written);
       cdf_value = written;
-      check_register(REG_CDF + 1000, written);
+      check_register(REG_CDF + RESET_ROW, written);
     end
 
     if (which & 1) begin
@@ -800,7 +815,7 @@ module drs_tb;
     watchdog_cycles = 400000;
     start(20'h12345);
     ring_write(REG_PROFILE + 3, 32'h71234);
-    ring_write(REG_CDF + 1000, 12345);
+    ring_write(REG_CDF + RESET_ROW, 12345);
     cdf_value = 12345;
     u_parser.profile_weights = '{1, 1, 1, 0, 0, 0, 1, 1};
     u_parser.hot_percent = 30;
@@ -1202,6 +1217,8 @@ module drs_tb;
     logic [15:0] counters[] = '{REG_CNT_DESC, REG_CNT_DESC_FLOW0, REG_CNT_AGE_CLAMP, REG_CNT_ORDER_CLAMP,
                                 REG_CNT_HEAD, REG_CNT_HEAD_FLOW0, REG_CNT_RELEASE, REG_CNT_TAG};
     int cdf_rows[] = '{0, 1, 127, 128, 511, 512, 640, 1023};
+    logic [31:0] entries[int];
+    logic [31:0] words[8];
     int sample_flows[] = '{0, 1, 511, 512, 1023};
     logic [15:0] seeds[2] = '{REG_SEED_DELAY, REG_SEED_JITTER};
     int saturated[][2] = '{'{32'h40000, 32'h40000}, '{32'h40001, 32'h40000}, '{32'hFFFFF, 32'h40000},
@@ -1216,8 +1233,13 @@ module drs_tb;
     check_register(REG_SEED_JITTER, JITTER_SEED);
     foreach (counters[i]) check_register(counters[i], 0);
     for (int p = 0; p < 8; p++) begin
-      check_register(REG_CNT_PROFILE + 16'(p), 0);
-      check_register(REG_PROFILE + 16'(p), 0);
+      if (p < PROFILES) begin
+        check_register(REG_CNT_PROFILE + 16'(p), 0);
+        check_register(REG_PROFILE + 16'(p), 0);
+      end else begin
+        check_absent(REG_CNT_PROFILE + 16'(p));
+        check_absent(REG_PROFILE + 16'(p));
+      end
     end
     swept = desc_now - 20'(WINDOW);
     foreach (sample_flows[i]) begin
@@ -1250,21 +1272,43 @@ module drs_tb;
       ring_write(address, 0);
       check_register(address, i == 0 ? DELAY_SEED : JITTER_SEED, "(zero loads the reset seed)");
     end
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < PROFILES; p++) begin
       logic [31:0] word = 32'(next_random(1 << 21));
+      words[p] = word;
       ring_write(REG_PROFILE + 16'(p), word);
       check_register(REG_PROFILE + 16'(p), word);
     end
+
+    // Absent profiles answer with error and store nothing, in their own words or in
+    // those of the profile that shares their low index bits.
+    for (int p = PROFILES; p < 8; p++) begin
+      int alias_profile = p % PROFILES;
+      ring_write(REG_PROFILE + 16'(p), words[alias_profile] ^ 32'h001FFFFF, FRAME_ERROR);
+      check_absent(REG_PROFILE + 16'(p));
+      ring_write(REG_CNT_PROFILE + 16'(p), 0, FRAME_ERROR);
+      check_absent(REG_CNT_PROFILE + 16'(p));
+    end
+    for (int p = 0; p < PROFILES; p++) check_register(REG_PROFILE + 16'(p), words[p], "(after writes to absent profiles)");
+
     ring_write(REG_PROFILE + 2, 32'hFFFFFFFF);
     check_register(REG_PROFILE + 2, 32'h001FFFFF, "(reserved bits read 0)");
     foreach (cdf_rows[i]) begin
+      int row = cdf_rows[i];
       logic [31:0] entry = 32'(next_random(TABLE_MAX + 1));
-      ring_write(REG_CDF + 16'(cdf_rows[i]), entry);
-      check_register(REG_CDF + 16'(cdf_rows[i]), entry);
+      if (row < PROFILES * 128) begin
+        entries[row] = entry;
+        ring_write(REG_CDF + 16'(row), entry);
+        check_register(REG_CDF + 16'(row), entry);
+      end else begin
+        int alias_row = row % (PROFILES * 128);
+        ring_write(REG_CDF + 16'(row), entries[alias_row] ^ 32'h15555, FRAME_ERROR);
+        check_absent(REG_CDF + 16'(row));
+        check_register(REG_CDF + 16'(alias_row), entries[alias_row], $sformatf("(after a write to absent row %0d)", row));
+      end
     end
     foreach (saturated[i]) begin
-      ring_write(REG_CDF + 16'd700, saturated[i][0]);
-      check_register(REG_CDF + 16'd700, saturated[i][1], $sformatf("(after a write of %h)", saturated[i][0]));
+      ring_write(REG_CDF + 16'(SATURATED_ROW), saturated[i][0]);
+      check_register(REG_CDF + 16'(SATURATED_ROW), saturated[i][1], $sformatf("(after a write of %h)", saturated[i][0]));
     end
     ring_write(REG_STATUS, 32'hFFFFFFFF);
     check_register(REG_STATUS, 0);
@@ -1272,13 +1316,16 @@ module drs_tb;
       ring_read(unmapped[i], value, FRAME_ERROR);
       ring_write(unmapped[i], 32'h5A5A5A5A, FRAME_ERROR);
     end
-    for (int p = 0; p < 8; p++) ring_write(REG_PROFILE + 16'(p), 0);
+    for (int p = 0; p < PROFILES; p++) ring_write(REG_PROFILE + 16'(p), 0);
 
     // counters count, and clear on a write
     for (int point = 0; point < 128; point++) values[point] = 16 * point;
     load_table(1, values);
     ring_write(REG_PROFILE + 1, 90 | 200 << 8 | 1 << 19);
     u_parser.profile_weights = '{0, 3, 0, 0, 0, 0, 1, 0};
+    // With four profiles every counter gets counts, so a clear through an absent
+    // profile's address would show.
+    if (PROFILES == 4) u_parser.profile_weights = '{0, 3, 0, 0, 1, 0, 1, 1};
     u_parser.flow0_percent = 10;
     u_parser.old_percent = 2;
     real_time();
@@ -1288,8 +1335,12 @@ module drs_tb;
     settle();
     drain(10000);
     check_counters();
+    if (PROFILES < 8) begin
+      for (int p = PROFILES; p < 8; p++) ring_write(REG_CNT_PROFILE + 16'(p), 32'hFFFFFFFF, FRAME_ERROR);
+      check_counters();
+    end
     foreach (counters[i]) ring_write(counters[i], 32'(next_random(1000)));
-    for (int p = 0; p < 8; p++) ring_write(REG_CNT_PROFILE + 16'(p), 32'hFFFFFFFF);
+    for (int p = 0; p < PROFILES; p++) ring_write(REG_CNT_PROFILE + 16'(p), 32'hFFFFFFFF);
     clear_counts();
     check_counters();
 
@@ -1347,6 +1398,7 @@ module drs_tb;
     u_buffer.random_state = scramble(32'h5678 + 32'(seed));
     u_ring.random_state = scramble(32'h9ABC + 32'(seed));
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+    if (PROFILES != 4 && PROFILES != 8) fail($sformatf("%0d profiles: the tests are written for 4 or 8", PROFILES));
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
@@ -1354,9 +1406,9 @@ module drs_tb;
       "core_reset": test_core_reset();
       "heap": test_heap();
       "ring": test_ring();
-      "vectors": run_case("tests/cases/random.hex", 1_500_000);
-      "draws": run_case("tests/cases/draws.hex", 400_000);
-      "overdue": run_case("tests/cases/overdue.hex", 200_000);
+      "vectors": run_case(case_file("random"), 1_500_000);
+      "draws": run_case(case_file("draws"), 400_000);
+      "overdue": run_case(case_file("overdue"), 200_000);
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();

@@ -32,10 +32,11 @@ module drs_tb_model
     longint      finish;
   } change_t;
 
-  // shadow of the registers the path reads
-  int table_value[1024];
-  bit table_known[1024];
-  logic [31:0] profile_word[8];
+  // shadow of the registers the path reads, for the profiles that exist
+  localparam int ROWS = PROFILES * 128;
+  int table_value[ROWS];
+  bit table_known[ROWS];
+  logic [31:0] profile_word[PROFILES];
   logic [31:0] delay_state;
   logic [31:0] jitter_state;
 
@@ -53,7 +54,7 @@ module drs_tb_model
   longint count_order_low;
   longint count_order_high;
   longint count_tag;
-  longint count_profile[8];
+  longint count_profile[PROFILES];
 
   entry_t pending[$];
   entry_t expectations[$];
@@ -76,8 +77,8 @@ module drs_tb_model
   function automatic void write_register(logic [15:0] address, logic [31:0] data);
     if (address == REG_SEED_DELAY) delay_state = data == 0 ? DELAY_SEED : data;
     if (address == REG_SEED_JITTER) jitter_state = data == 0 ? JITTER_SEED : data;
-    if (address >= REG_PROFILE && address < REG_PROFILE + 8) profile_word[address - REG_PROFILE] = data & 32'h1FFFFF;
-    if (address >= REG_CDF && address < REG_CDF + 1024) begin
+    if (address >= REG_PROFILE && address < REG_PROFILE + PROFILES) profile_word[address - REG_PROFILE] = data & 32'h1FFFFF;
+    if (address >= REG_CDF && address < REG_CDF + ROWS) begin
       table_value[address - REG_CDF] = data[19:0] > TABLE_MAX ? TABLE_MAX : int'(data[19:0]);
       table_known[address - REG_CDF] = 1;
     end
@@ -92,19 +93,19 @@ module drs_tb_model
       count_order_high = 0;
     end
     if (address == REG_CNT_TAG) count_tag = 0;
-    if (address >= REG_CNT_PROFILE && address < REG_CNT_PROFILE + 8) count_profile[address - REG_CNT_PROFILE] = 0;
+    if (address >= REG_CNT_PROFILE && address < REG_CNT_PROFILE + PROFILES) count_profile[address - REG_CNT_PROFILE] = 0;
   endfunction
 
   // A table or profile write that meets traffic: packets looked up while it was
   // in flight may see either value.
   function automatic void change_begin(logic [15:0] address, logic [31:0] data);
     change_t change;
-    if (address >= REG_CDF && address < REG_CDF + 1024) begin
+    if (address >= REG_CDF && address < REG_CDF + ROWS) begin
       change.table_entry = 1;
       change.index = address - REG_CDF;
       change.old_value = table_value[change.index];
       change.new_value = data[19:0] > TABLE_MAX ? TABLE_MAX : data[19:0];
-    end else if (address >= REG_PROFILE && address < REG_PROFILE + 8) begin
+    end else if (address >= REG_PROFILE && address < REG_PROFILE + PROFILES) begin
       change.table_entry = 0;
       change.index = address - REG_PROFILE;
       change.old_value = profile_word[change.index];
@@ -235,7 +236,7 @@ module drs_tb_model
     end
     if (entry.expected && entry.dropped) fail($sformatf("descriptor %h tagged, the case file expects it dropped", word));
     flow = flow_of(word);
-    profile = profile_of(word);
+    profile = profile_selected(profile_of(word));
     seen = tag[83:64];
 
     delay_state = lfsr_leap(delay_state);
@@ -250,9 +251,16 @@ module drs_tb_model
       logic [19:0] value = now_history[c % 4096];
       if (now_values.size() == 0 || now_values[$] != value) now_values.push_back(value);
     end
-    choices(1, profile * 128 + point, entry.accepted, cycle, low_values);
-    choices(1, profile * 128 + point + 1, entry.accepted, cycle, high_values);
-    choices(0, profile, entry.accepted, cycle, word_values);
+    // A profile that does not exist reads as a disabled word of zeros.
+    if (profile >= 0) begin
+      choices(1, profile * 128 + point, entry.accepted, cycle, low_values);
+      choices(1, profile * 128 + point + 1, entry.accepted, cycle, high_values);
+      choices(0, profile, entry.accepted, cycle, word_values);
+    end else begin
+      low_values = '{0};
+      high_values = '{0};
+      word_values = '{0};
+    end
 
     foreach (now_values[a]) foreach (word_values[w]) foreach (low_values[l]) foreach (high_values[h]) begin
       logic [19:0] arrival = arrival_of(word);
@@ -310,7 +318,7 @@ module drs_tb_model
       fail($sformatf("flow %0d descriptor %h: release %0d, model gives %0d (point %0d fraction %0d sample %0d now %0d)",
                      flow, word, seen, primary, point, fraction, sample, now_values[0]));
       // Go on from what the block sent, so that one fault is reported once.
-      matched_n = jitter_next(flow_n[flow], sample, int'(profile_word[profile][7:0]));
+      matched_n = jitter_next(flow_n[flow], sample, profile >= 0 ? int'(profile_word[profile][7:0]) : 0);
     end
     if (entry.expected && entry.release_time != seen)
       fail($sformatf("flow %0d descriptor %h: release %0d, the case file gives %0d", flow, word, seen, entry.release_time));
@@ -370,7 +378,7 @@ module drs_tb_model
         end
         count_desc++;
         if (flow_of(desc_data) == 0) count_desc_flow0++;
-        else count_profile[profile_of(desc_data)]++;
+        else if (profile_selected(profile_of(desc_data)) >= 0) count_profile[profile_selected(profile_of(desc_data))]++;
         pending.push_back(entry);
       end
 
