@@ -296,3 +296,97 @@ these findings.
      - Buffering runs in rounds: a round that leaves a stage beyond its span is undone, and each cluster that could have served that stage costs more in the next round, so that nets with another way leave it to the net that has none; the best of six rounds stands. Where no repeater reaches within its span, the one that falls least short serves. The reorder step now ends with no stage beyond reach.
      - run r11, revision B sign-off
 
+
+Derivative D4
+-------------
+
+The plan for D4 (four profiles, seven macros, both revision B changes in the
+RTL) was worked through against the base's floorplan, scripts and builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D4-1
+     - high
+     - With CDF1 gone, 45% utilization gives a core about 3,780 um wide, but the base's south row starts at 1,500 um with 100 um channels and keeps 300 um east of L9, which needs at least 4,222 um. Stage 1 stops, or a wider core fails the utilization check.
+     - D4's south row starts from the core width (1,035 um from the west edge), and the aspect is about 3.15:1.
+     - run r13, D4 floorplan check and placed picture
+   * - D4-2
+     - high
+     - The north row, the macro patterns and the clk_core pin place name CDF1, so a seven-macro netlist stops at stage 1, and editing those base files changes every base stage input.
+     - D4 has its own settings and floorplan patch, applied to a copy of the flow. clk_core enters in the FS0 to FS1 gap.
+     - ``make release-hashes`` in ``make signoff``
+   * - D4-3
+     - high
+     - Nothing sets ``PROFILES`` to 4, and the bench fails at 4: the workload loads table 5 and PROFILE[5], the model keeps eight words, reset tests touch profile 7's table rows, and the reorder test uses profiles 4 and 5.
+     - ``PROFILES`` is 4 in D4's RTL, bench and model copies. The bench and model take the count and test profile[2] ignored and profiles 4 to 7 unmapped.
+     - D4 bench, coverage and mutants in CI
+   * - D4-4
+     - high
+     - Revision B applies every ``eco/rtl_*.patch`` and fingerprints rtl/, tb/ and model/. A D4 patch in eco/ would turn revision B into a four-profile design, and new files in constraints/ or flow/ enter every base stamp.
+     - D4's patches are in p4/ and its flow settings in flow/p4/, outside those patterns. A check compares the base's and revision B's final DEF and GDS with release 1.0's.
+     - ``make release-hashes`` in ``make signoff``
+
+The D4 section of the specification was then reviewed on its own, before the
+build, by a reviewer who hunted faults at limits, errors and mode changes. It
+found no fault in D4's function: profile[2] is dropped at the ingress, point
+i + 1 never passes row 511, the unmapped ranges begin and end where the
+specification says, an unmapped write stores nothing, and the three flops
+behave alike in both resets and in scan. The findings were in how D4 is built,
+verified and handed over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D4-5
+     - high
+     - The RTL default alone does not make the testbench four-profile. Its own count stays 8, so it writes CDF[0x0600] and counts a profile 6 descriptor in CNT_PROFILE[6], which D4 answers with status 2, and the model took the profile word and counter from the raw field.
+     - The count is set in the RTL copy, the testbench package and the model's argument, with D4's vector files written at 4. The ring test reads every profile address, so a count that differs from the design's fails it. The bench checks profile 4 to 7 descriptors on table, word, reorder bit and counter.
+     - D4 bench; the 4-profile bench against the 8-profile RTL fails six tests
+   * - D4-6
+     - medium
+     - The interface describes only the base and revision B: it does not say how profile[2] and CNT_PROFILE behave at 4, that D4's chains hold the three new flops, or how software tells D4 apart.
+     - A D4 subsection in the interface.
+     - *boryeong-drs interface*, Derivative D4
+   * - D4-7
+     - medium
+     - The integration notes give the base's clock insertion (4.25 ns mean at ss). D4's routed block reaches its flops about 0.7 ns earlier at placement, so a chip tree built to the base's figures eats into D4's port budgets.
+     - D4's own insertion and skew at each corner and mode, and its own SRAM read margin.
+     - run r13, own clock check
+   * - D4-8
+     - low
+     - The base's spare rule (the gate count nearest the share) gives D4 four gates a cluster, 2.92% of the final cell area, under the 3% target.
+     - D4 takes the first gate count that reaches the share (five), 3.26% of the final area.
+     - run r13, own spare check
+   * - D4-9
+     - low
+     - D4 inherits the base's die-area goal of 5,290,000 um2, so it could grow 15% unnoticed, and its 3.15:1 aspect is not explained.
+     - A die-area goal of 4,600,000 um2 in D4's configuration, and the aspect explained in the specification.
+     - D4 sign-off, goals
+   * - D4-10
+     - low
+     - The D4 section cites a review item and a run that had no entry yet.
+     - The entries are written (this table, run record r13).
+     - this table
+   * - D4-11
+     - low
+     - Base figures that no longer hold for D4 (eight macros, CDF1's rows, sizes, spares, read margin) stand unmarked, and "ordinary flops" can be read as flops with a reset pin.
+     - The D4 section names what it replaces, and says the three flops are scan flops without a reset pin.
+     - specification, Derivative D4
+   * - D4-12
+     - low
+     - "Inputs that D4 does not change" holds for the layout, not for the testbench and model, which the base and revision B share.
+     - The sentence names the layout inputs, and the base's and revision B's benches, coverage and mutants run again on the changed testbench.
+     - CI; runs r14 and r15

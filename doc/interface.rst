@@ -359,3 +359,61 @@ release times of one flow        never fall from packet to packet  can fall wher
   the selected profile's bit) and two for ``backlog``, are spare flops outside
   the scan chains, so scan does not reach them. The eight chains, their order
   and their lengths are the same in both revisions.
+
+Derivative D4
+~~~~~~~~~~~~~
+
+D4 is the block built with ``PROFILES`` = 4 and both revision B changes in its
+RTL (*boryeong-drs specification*, Derivative D4). Its ports, port edges, port
+budgets, ring frames and every register that exists are as in revision B.
+
+* Profiles 0 to 3 exist. The descriptor's profile field is read as
+  profile[1:0], so a descriptor of profile p + 4 uses table p, PROFILE[p] and
+  its ``reorder`` bit, and counts in CNT_PROFILE[p]. (With 5 to 7 profiles a
+  missing profile would be disabled and not counted instead.)
+* CNT_PROFILE[4] to [7] (0x0024 to 0x0027), PROFILE[4] to [7] (0x0044 to
+  0x0047) and the CDF rows of profiles 4 to 7 (0x0600 to 0x07FF) are unmapped.
+  They answer with status 2 and store nothing. ID reads 0x0D5C0001 as in the
+  base, so software tells D4 apart by a read of PROFILE[4], which answers
+  status 2 on D4 only.
+* ``reorder`` and ``backlog`` behave as in revision B. Their three flops are on
+  the scan chains, so the chains' order and lengths are D4's own: eight chains,
+  seven of clk_core and one of clk_ring, over 5,742 flops.
+* After a core reset the table of CDF0 keeps its contents. There is no CDF1.
+
+=============================  ==========================  ==========================
+item                           base                        D4
+=============================  ==========================  ==========================
+macros                         8 (CDF0, CDF1, FS0, FS1,    7 (no CDF1)
+                               L6 to L9)
+die (um)                       4,343.3 x 1,215.8           3,779.8 x 1,215.8
+clk_core pin (x, north edge)   2,062 to 2,072 um           2,062 to 2,072 um
+desc_* pins (north edge)       20 to 590 um                20 to 590 um
+head_* pins (south edge)       910 to 1,200 um             445 to 735 um
+rel_* pins (south edge)        1,220 to 1,490 um           755 to 1,025 um
+tag_* pins (south edge)        3,953 to 4,323 um           3,488 to 3,760 um
+west-edge pins                 as listed in the base       the same
+=============================  ==========================  ==========================
+
+``make views`` writes D4's hand-off views under ``build/p4/views`` with the
+base's names and per-corner sessions (GDS, LEF abstract, routed netlist, spare
+map, SPEF and Liberty at each corner, SDC of each mode). The routed database is
+``build/p4/final.odb``.
+
+The clock figures of D4's routed block (run r13), read as for the base:
+
+========  =============  =====  =====  =====  =====  ================
+clock     corner         min    mean   max    skew   SRAM clock pins
+                         (ns)   (ns)   (ns)   (ns)   from the mean (ns)
+========  =============  =====  =====  =====  =====  ================
+clk_core  ss_100C_1v60   3.903  4.126  4.398  0.495  -0.268 to +0.124
+clk_core  tt_025C_1v80   2.151  2.279  2.441  0.290  -0.150 to +0.062
+clk_core  ff_n40C_1v95   1.417  1.505  1.597  0.181  -0.104 to +0.038
+clk_ring  ss_100C_1v60   1.487  1.521  1.539  0.053
+clk_ring  tt_025C_1v80   0.782  0.822  0.831  0.049
+clk_ring  ff_n40C_1v95   0.512  0.548  0.555  0.042
+========  =============  =====  =====  =====  =====  ================
+
+clk_core reaches 5,781 flops and clk_ring 116, and both modes give the same
+trees. The chip's tree must reach D4's clock pins earlier than its own
+registers by D4's insertion, not the base's.

@@ -709,3 +709,105 @@ A core reset clears the flag. It is cleared as data at every clk_core edge
 while the synchronized core reset is asserted, which the minimum reset length
 of 200 ns (about 15 clk_core edges) already provides. A ring reset alone
 leaves the flag as it is.
+
+Derivative D4
+-------------
+
+D4 is the block for the emulator's cost-down variant, which carries four delay
+profiles. It is a new full-mask design of the same block, built from RTL: the
+base RTL with both revision B changes (*Reorder*, *Backlog flag*) and
+``PROFILES`` = 4. Ports, clocks, modes, port edges, port budgets and every
+target are the base's, and so are the stage scripts of the flow, which D4 runs
+with its own floorplan settings. The base and revision B are built as before,
+from inputs that D4 does not change.
+
+Function
+~~~~~~~~
+
+Profiles 0 to 3 exist. A descriptor's profile[2] is ignored, so its profile is
+profile[1:0] for the table lookup, the profile word, the reorder bit and
+CNT_PROFILE. A descriptor with profile 6, for example, draws from table 2, uses
+PROFILE[2] and counts in CNT_PROFILE[2]. CDF0 holds the four tables
+(k = {profile[1:0], point[6:0]}, rows 0 to 511) and CDF1 is left out.
+
+The ring addresses of profiles 4 to 7 are unmapped: CNT_PROFILE[4] to [7]
+(0x0024 to 0x0027), PROFILE[4] to [7] (0x0044 to 0x0047) and CDF1's rows
+(0x0600 to 0x07FF). A read or write there answers as any unmapped address
+(*boryeong-drs interface*, Registers) and stores nothing.
+
+The reorder bit and the backlog flag behave exactly as revision B states them.
+The three flops that revision B had to build from spare cells (the reorder
+sample, the backlog flag and the release-transfer flop) come from synthesis
+here. They are swapped for scan flops (sdfxtp) and stitched into the chains
+with every other flop, so D4 has no unscanned flop apart from the spare
+clusters'. As in revision B they have no reset pin. The core reset clears the
+backlog flag as data, so clk_core must run while the core reset is held, which
+the minimum reset length already asks for.
+
+With the count at 4, the sections above that give eight macros, CDF1's rows,
+the sizes, the spare figures and the read margin describe the base. D4's own
+figures are in this section and in the integration notes (*boryeong-drs
+interface*, Derivative D4).
+
+Floorplan
+~~~~~~~~~
+
+The height is the base's macro stack, and the width follows from 45% starting
+utilization as in the base. The north row (R0) holds CDF0, FS0 and FS1 from
+west to east, from 600 um with 60 um gaps. clk_core enters from the north in
+the gap between FS0 and FS1. The south row (MX) holds L6 to L9 with 100 um
+channels as in the base, but its start follows from the core width: the row
+ends 300 um short of the core's east edge, which keeps the tagged-output logic
+east of L9, and the rest lies west of L6 for the heap root, the flop levels and
+the head and release pins. The base's fixed start at 1,500 um does not fit a
+core this narrow (design review D4-1). Pins, the power grid, the spare grid and
+the scan chains are drawn by the base's rules.
+
+Spare clusters stand on the base's 140 um grid, with one added where a flop
+lies more than 150 um from the grid, and each takes the base's fixed cells.
+The base gives each cluster the number of two-input gates whose area comes
+nearest its share of 3% of the expected final cell area. In D4 that was four
+gates a cluster, 2.92% of the final area of the first layout (run r13), so D4
+takes the first count that reaches the share instead, five gates with xor2 as
+the fifth (73.8 um2 a cluster).
+
+From the first D4 synthesis (run r13) the cells take 221,700 um2 (17,575
+cells), or 258,600 um2 at their scan-flop size, and 266,400 um2 with 3% of
+spare cells. The seven macros take 1,710,300 um2. At 45% the core is 4.49 mm2,
+so with the base's height of 1,194.1 um it is 3,759.6 x 1,194.1 um (3.15:1)
+and the die 3,779.8 x 1,215.8 um. The outline is 3.15:1, narrower than the
+base's 3.6:1, because CDF1 takes 1.4% of the cells' area but 14% of the
+macros'. The south row is 2,422.4 um wide and starts 1,035.0 um from the
+core's west edge, so the 300 um east of L9 are kept exactly and 1,035 um lie
+west of L6.
+
+======  =======  ===========  ===================  ===================
+macro   row      orientation  lower left (um)      upper right (um)
+======  =======  ===========  ===================  ===================
+CDF0    north    R0           610.4, 736.6         1,293.5, 1,153.1
+FS0     north    R0           1,353.8, 736.6       2,036.9, 1,153.1
+FS1     north    R0           2,097.1, 736.6       2,780.2, 1,153.1
+L6      south    MX           1,045.1, 86.3        1,524.9, 483.8
+L7      south    MX           1,625.2, 86.3        2,105.0, 483.8
+L8      south    MX           2,205.2, 86.3        2,685.0, 483.8
+L9      south    MX           2,785.3, 67.3        3,468.4, 483.8
+======  =======  ===========  ===================  ===================
+
+Building D4
+~~~~~~~~~~~
+
+D4's sources are a copy of the base's RTL, testbench and model with revision
+B's patches and then D4's own applied. The profile count is set in three
+places, all in that copy: the default of ``PROFILES`` in ``drs_top`` (which
+synthesis and the equivalence proof read), the count in the testbench's
+package, and the count that the testbench hands the reference model of the
+vector files, which are written at 4 for D4. The testbench cannot read the
+design's parameter, but its ring test reads every PROFILE and CNT_PROFILE
+address of profiles 0 to 7 and expects the unmapped ones where its own count
+says, so a count that differs from the design's fails it.
+
+D4's floorplan settings and its floorplan patch are applied to a copy of the
+base's flow, which the stages run from. Nothing that D4 adds lies where the
+base's or revision B's layout builds look for inputs, so their databases and
+GDS stay those of release 1.0. The testbench and model that the base and
+revision B share with D4 do change, and their benches run again in CI.
