@@ -362,7 +362,7 @@ verified and handed over.
      - *boryeong-drs interface*, Derivative D4
    * - D4-7
      - medium
-     - The integration notes give the base's clock insertion (4.25 ns mean at ss). D4's routed block reaches its flops about 0.7 ns earlier at placement, so a chip tree built to the base's figures eats into D4's port budgets.
+     - The integration notes give the base's clock insertion (4.25 ns mean at ss) and read margin, with a CDF1 row. A chip tree built to the base's figures would miss D4's own insertion, which differs (4.13 ns mean at ss on D4's routed block), by that difference at every port.
      - D4's own insertion and skew at each corner and mode, and its own SRAM read margin.
      - run r13, own clock check
    * - D4-8
