@@ -27,6 +27,7 @@ r11    051d9c5 (both)            signoff   +0.400,   0.000     +0.101    0      
                                            +0.405
 r12    d65d8da (both)            release   +0.400,   0.000     +0.101    0          0      363,866      r12_release
                                            +0.405
+r13    56ec6f4 (D4 trial)        signoff   +0.437    0.000     +0.080    0          0      351,452      r13_p4_trial
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -40,5 +41,7 @@ r09 rebuilds and signs off both revisions from a clean checkout with the reworke
 load pin). r10 signs off revision B alone after the next ECO change: ``SIGNOFF OPEN`` on 2 slew
 pins at ss, one net. r11 rebuilds and signs off both revisions from a clean checkout after the
 ECO's buffering rounds: ``SIGNOFF PASS`` for the base and for revision B. r12 passes the release bars on both
-revisions: release 1.0. Each record holds the excerpts of its
+revisions: release 1.0. r13 lays out D4 for the first time: two layouts, the second
+kept for its spare share, and a trial sign-off that fails only ``record`` for want of
+a recorded row. Each record holds the excerpts of its
 reports and the layout picture.
