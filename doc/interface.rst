@@ -393,6 +393,8 @@ head_* pins (south edge)       910 to 1,200 um             445 to 735 um
 rel_* pins (south edge)        1,220 to 1,490 um           755 to 1,025 um
 tag_* pins (south edge)        3,953 to 4,323 um           3,488 to 3,760 um
 west-edge pins                 as listed in the base       the same
+power (workload)               83.4 mW (62.8 mW macros)    74.6 mW (54.4 mW macros)
+static IR drop                 0.05%                       0.05%
 =============================  ==========================  ==========================
 
 ``make views`` writes D4's hand-off views under ``build/p4/views`` with the
@@ -417,3 +419,8 @@ clk_ring  ff_n40C_1v95   0.512  0.548  0.555  0.042
 clk_core reaches 5,781 flops and clk_ring 116, and both modes give the same
 trees. The chip's tree must reach D4's clock pins earlier than its own
 registers by D4's insertion, not the base's.
+
+As an estimate on the typical-only SRAM view, D4's reads tolerate a view
+clock-to-output of 0.83 ns (L6) to 4.19 ns (CDF0) at ss (run r13, ``make
+report-paths-p4``). As for the base, only the older 32x256 macro's 100 C view
+would miss.

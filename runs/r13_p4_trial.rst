@@ -114,22 +114,53 @@ from a clean checkout.
 Worst path of each class
 ------------------------
 
-``make report-paths-p4`` times each class on the sign-off's parasitics. Its
-register-to-register classes agree with the sign-off to 1 ps (heap level 4
-+0.504 ns here and in the sign-off). Its output-port classes come out 0.30 to
-0.36 ns tighter than the sign-off's at ss (``desc_ready`` +1.308 against
-+1.672 ns, ``tag_data[21]`` +0.197 against +0.562 ns), because the two timers
-take the reference register's clock arrival differently. On the base the worst
-path was a register path, so the report matched. On D4 the report's worst is
-an output, so its check of the worst slack against the sign-off fails at
-func/ss (+0.197 against +0.437 ns) and stays a listed miss. Every class has a
-positive slack in both.
+``make report-paths-p4`` times each class on the parasitics of a partial trial
+sign-off of the kept layout. Its register-to-register classes agree with the
+sign-off to 1 ps (heap level 4 +0.504 ns here and in the sign-off). Its
+output-port classes come out 0.30 to 0.36 ns tighter than the sign-off's at ss
+(``desc_ready`` +1.308 against +1.672 ns, ``tag_data[21]`` +0.197 against
++0.562 ns). With the sign-off's own reference register set in the session the
+figure stays +0.197 ns, so the two timers time that register's clock
+differently; the cause inside them was not found. On the base the worst path was a register path, so the report
+matched. On D4 the report's worst is an output, so its check of the worst
+slack against the sign-off fails at func/ss (+0.197 against +0.437 ns) and
+stays a listed miss. Every class has a positive slack in both.
+
+Excerpt of ``build/p4/reports/paths_func_ss_100C_1v60.txt`` (setup at ss, func;
+output classes by the flow's timer, see above)::
+
+    class                          check     slack
+    L6 read to level 5 stage       setup    +0.441
+    L7 address                     setup    +0.436
+    level 4 compare, select        setup    +0.504
+    root due to rel_valid          setup    +5.839
+    release handshake              setup    +3.185
+    CDF0 read to interpolation     setup    +4.153
+    FS1 read                       setup    +2.409
+    clamp select                   setup    +6.974
+    profile reorder bits to sample setup    +8.970
+    reorder bit to clamp select    setup    +6.491
+    ingress                        setup    +2.254
+    tag_* out                      setup    +0.197
+    head_* in                      setup    +1.248
+
+SRAM read margin at ss, func, from the same report (estimates on the typical
+view with the 10% derate; ns)::
+
+    macro  c2q now    slack  most c2q  view c2q
+    CDF0 0.453 +4.153 4.606 4.187
+    FS0 0.449 +2.847 3.296 2.996
+    FS1 0.449 +2.214 2.663 2.421
+    L6 0.473 +0.436 0.910 0.827
+    L7 0.487 +0.498 0.984 0.895
+    L8 0.398 +0.530 0.928 0.844
+    L9 0.509 +0.659 1.168 1.062
 
 Whole trial sign-off of the kept layout
 ---------------------------------------
 
 With the testbench at four profiles, ``signoff run signoff/drs_p4.toml`` on
-the kept layout (43 minutes at -j 8) passed every check but ``record``, which
+the kept layout (26 minutes at -j 8) passed every check but ``record``, which
 needs the row that a ``--record`` run writes (run r14)::
 
     PASS  bench        16 of 16 items passed
