@@ -28,6 +28,9 @@ r11    051d9c5 (both)            signoff   +0.400,   0.000     +0.101    0      
 r12    d65d8da (both)            release   +0.400,   0.000     +0.101    0          0      363,866      r12_release
                                            +0.405
 r13    56ec6f4 (D4 trial)        signoff   +0.437    0.000     +0.080    0          0      351,452      r13_p4_trial
+r14    d0bd083 (all three)       signoff   +0.400,   0.000     +0.101,   0          0      363,866,     r14_signoff
+                                           +0.405,             +0.101,                     351,452
+                                           +0.437              +0.080
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -43,5 +46,7 @@ pins at ss, one net. r11 rebuilds and signs off both revisions from a clean chec
 ECO's buffering rounds: ``SIGNOFF PASS`` for the base and for revision B. r12 passes the release bars on both
 revisions: release 1.0. r13 lays out D4 for the first time: two layouts, the second
 kept for its spare share, and a trial sign-off that fails only ``record`` for want of
-a recorded row. Each record holds the excerpts of its
+a recorded row. r14 rebuilds and signs off the base, revision B and D4 from a clean
+checkout: ``SIGNOFF PASS`` for each, and the base's and revision B's files are
+release 1.0's. Each record holds the excerpts of its
 reports and the layout picture.

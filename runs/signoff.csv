@@ -15,6 +15,22 @@ drs,setup_slack_ns,0.400016
 drs,synth_cells,18760
 drs,timed_endpoints,29437
 drs,wire_length_um,2.49285e+06
+drs_p4,bench_mpps,19.501
+drs_p4,bench_window_end_ns,342582
+drs_p4,bench_window_start_ns,188742
+drs_p4,cell_area_um2,351452
+drs_p4,core_area_um2,4.48924e+06
+drs_p4,die_area_um2,4.59566e+06
+drs_p4,excepted_endpoints,370
+drs_p4,exceptions,11
+drs_p4,hold_slack_ns,0.080295
+drs_p4,max_delays_ns,12
+drs_p4,period_ns,12.82
+drs_p4,power_mw,74.5868
+drs_p4,setup_slack_ns,0.437465
+drs_p4,synth_cells,17575
+drs_p4,timed_endpoints,28293
+drs_p4,wire_length_um,2.25629e+06
 drs_revb,bench_mpps,19.501
 drs_revb,bench_window_end_ns,342582
 drs_revb,bench_window_start_ns,188742
