@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could
 show. A second review of the plan added six more cases, the revision B
 plan had a review of its own, and the closure of the base added what its
-path reports showed. The tables keep each
+path reports showed. The plan for D4 and then its specification were
+reviewed the same way. The tables keep each
 failing case, its severity, the fix (or why there is none) and the test or run
 that covers it. Runs of the testbench are named by their plusargs
 (``+test=NAME``).
