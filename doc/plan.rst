@@ -769,7 +769,9 @@ The base gives each cluster the number of two-input gates whose area comes
 nearest its share of 3% of the expected final cell area. In D4 that was four
 gates a cluster, 2.92% of the final area of the first layout (run r13), so D4
 takes the first count that reaches the share instead, five gates with xor2 as
-the fifth (73.8 um2 a cluster).
+the fifth (73.8 um2 a cluster). The routed D4 then has 155 clusters, 1,395
+cells or 3.26% of its final cell area, and every flop lies within 117.7 um of
+a cluster (run r14).
 
 From the first D4 synthesis (run r13) the cells take 221,700 um2 (17,575
 cells), or 258,600 um2 at their scan-flop size, and 266,400 um2 with 3% of
