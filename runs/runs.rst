@@ -31,6 +31,7 @@ r13    56ec6f4 (D4 trial)        signoff   +0.437    0.000     +0.080    0      
 r14    d0bd083 (all three)       signoff   +0.400,   0.000     +0.101,   0          0      363,866,     r14_signoff
                                            +0.405,             +0.101,                     351,452
                                            +0.437              +0.080
+r15    5ce5aaf (all three)       release   as r14    0.000     as r14    0          0      as r14       r15_release
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -48,5 +49,5 @@ revisions: release 1.0. r13 lays out D4 for the first time: two layouts, the sec
 kept for its spare share, and a trial sign-off that fails only ``record`` for want of
 a recorded row. r14 rebuilds and signs off the base, revision B and D4 from a clean
 checkout: ``SIGNOFF PASS`` for each, and the base's and revision B's files are
-release 1.0's. Each record holds the excerpts of its
+release 1.0's. r15 passes the release bars on the three configurations: release 1.1. Each record holds the excerpts of its
 reports and the layout picture.
