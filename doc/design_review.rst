@@ -334,9 +334,8 @@ RTL) was worked through against the base's floorplan, scripts and builds.
      - D4's patches are in p4/ and its flow settings in flow/p4/, outside those patterns. A check compares the base's and revision B's final DEF and GDS with release 1.0's.
      - ``make release-hashes`` in ``make signoff``
 
-The D4 section of the specification was then reviewed on its own, before the
-build, by a reviewer who hunted faults at limits, errors and mode changes. It
-found no fault in D4's function: profile[2] is dropped at the ingress, point
+The D4 section of the specification was then reviewed on its own, hunting
+faults at limits, errors and mode changes. The review found no fault in D4's function: profile[2] is dropped at the ingress, point
 i + 1 never passes row 511, the unmapped ranges begin and end where the
 specification says, an unmapped write stores nothing, and the three flops
 behave alike in both resets and in scan. The findings were in how D4 is built,
