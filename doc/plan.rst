@@ -380,7 +380,9 @@ shift    both 50 ns                       ``scan_en`` = 1, ``test_mode`` = 1
 =======  ===============================  ================================
 
 Full scan has eight chains: seven on clk_core and one on clk_ring, so no chain
-crosses a domain. The spare flops are left out of them (*Metal-only respin*).
+crosses a domain. The spare flops are left out of them in the base. Revision B
+puts the three spare flops that it uses on clk_core chains (*Metal-only
+respin*, Scan stitch), and its unused spare flops stay off the chains.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``drs_clock_gate`` with
 their test enable on ``test_mode``. In ``test_mode`` the reset synchronizers
 pass the reset pin and the SRAM chip selects are off.
@@ -589,11 +591,14 @@ A spare flop has no reset pin and is clocked by the ungated clk_core tree
 (*Sizes*), so any new state that a core reset clears is cleared as data, at
 every clk_core edge while the synchronized core reset is asserted. Revision B
 uses three spare flops: the flop that samples the reorder mux, the backlog flag
-and the flop that remembers a release transfer. They stay outside the scan chains, with SCE and SCD still tied low,
-and are the block's only unscanned flops. Putting them in a chain would mean
-re-stitching it in metal through the scan-in and scan-out of neighbouring chain
-flops, which changes the base chains' order and the chain lengths that the
-scan shift check expects.
+and the flop that remembers a release transfer. All three join clk_core scan
+chains in a third step (*Scan stitch*), so revision B is full scan like the
+base, and its chains' order and lengths are its own.
+
+The reorder and backlog steps choose their spare flops so that, after all three
+steps, every flop of the block lies within 150 um of a spare flop that is still
+unused. A spare flop that is the only unused one within 150 um of some flop is
+not taken while another serves as well.
 
 Reorder
 ~~~~~~~
@@ -709,6 +714,57 @@ A core reset clears the flag. It is cleared as data at every clk_core edge
 while the synchronized core reset is asserted, which the minimum reset length
 of 200 ns (about 15 clk_core edges) already provides. A ring reset alone
 leaves the flag as it is.
+
+Scan stitch
+~~~~~~~~~~~
+
+The third step works on the result of the reorder and backlog steps, from an
+explicit edit list, and changes no other scan point of the block.
+
+* Link. Each of the three flops (F) takes one link of a clk_core chain, from
+  flop A's Q to flop B's SCD. The link is cut: F's SCD joins the net that A's
+  Q drives, and B's SCD moves to F's Q. The chain then runs A, F, B and is one
+  flop longer. Where the link runs through a base hold buffer, the buffer stays
+  at B and its input moves from A's net to F's Q, so it lies on the new link
+  from F to B. No link of the clk_ring chain is cut.
+* Choice. Links are chosen first by the wire that they add (A's Q to F's SCD
+  plus F's Q to B's SCD, from pin to pin) and by the slew that F's Q then has at
+  ss, and only then by chain balance. Among the links that meet the slew limit
+  and add no more than 50 um over the shortest, the one on the chain with the
+  fewest flops is taken, and then the shortest. No two flops take one link.
+* Enable. F's SCE joins a net of the ``scan_en`` port's buffer tree, traced
+  from the port through buffers only: the net with a load nearest F. It never
+  joins a ``test_mode`` net. ``test_mode`` also drives the pins named SCE on
+  the clock gates, and a flop on it would take SCD in capture.
+* Ties. The tie cell of F's cluster gives up F's SCD and SCE and goes on tying
+  the cluster's unused cells.
+* Shift timing. Both flops of each new link are on clk_core, so the link needs
+  no lock-up latch. Hold in shift at ff on each new link is met by its wire,
+  and where a link is still too fast, by spare gates as delay on it (a
+  two-input gate with both inputs on the link). Slew and load on the new scan
+  nets are met at every corner.
+* Modes. In func (``scan_en`` 0, ``test_mode`` 0) and in capture (``scan_en``
+  0, ``test_mode`` 1), F's SCE is 0 and F takes D as the reorder and backlog
+  steps made it. In shift (``scan_en`` 1) it takes SCD like every chain flop.
+  F has no reset pin. Its state clears as data, at clk_core edges with
+  ``scan_en`` 0 while the synchronized core reset is asserted, and in
+  ``test_mode`` the synchronizer passes the reset pin. A core reset asserted
+  during shift clears the chain flops that have a reset pin and not F, so, as
+  for the base's chains, the core reset is held released during shift and
+  patterns load F through the chain.
+* Rules. Every rule of revision B holds: spare cells only, no cell added,
+  removed, moved or resized, every layer from diffusion through li1 as in the
+  base, met5, via4, pins, clock trees and outline unchanged, and the step
+  proved equal to revision B's RTL with ``scan_en`` held at 0 and
+  ``test_mode`` left free. The RTL has no scan connections, since the chains
+  are stitched in the layout, so the step's RTL is that of the backlog step.
+* Chains. Revision B's chain report and chain order are written from its
+  routed netlist. The order is the base's with each F between its A and B, and
+  it is a hand-off view (chain, position, instance, clock), as it is for the
+  base and D4.
+
+The links taken, the chain lengths and the hold on each new link are given in
+revision B's chain report and in the record of its sign-off run.
 
 Derivative D4
 -------------
