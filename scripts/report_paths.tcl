@@ -47,12 +47,59 @@ foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get $corner
   set ::$name $value
   set ::env($name) $value
 }
+
+# output delays that count from a reference pin
+set referenced_outputs {}
+rename set_output_delay sdc_set_output_delay
+proc set_output_delay {args} {
+  if {"-reference_pin" in $args} {
+    lappend ::referenced_outputs $args
+  }
+  sdc_set_output_delay {*}$args
+}
 source [dict get $mode_sdc $mode]
+rename set_output_delay {}
+rename sdc_set_output_delay set_output_delay
+
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 read_spef $spef
+
+# Each output delay with a reference pin is set again against the clock's edge, less the pin's
+# clock arrival on the path's own side (late for setup, early for hold). The sign-off's timer
+# reads it so, with no reconvergence credit. The router's timer takes the other side and credits
+# the shared tree, which made output ports up to 0.38 ns tighter than the sign-off at ss.
+set reference_latency [dict create]
+foreach call $referenced_outputs {
+  set ports [lindex $call end]
+  set delay [lindex $call end-1]
+  set options [lrange $call 0 end-2]
+  set at [lsearch -exact $options -reference_pin]
+  set pin [lindex $options $at+1]
+  set options [lreplace $options $at [expr {$at + 1}]]
+  if {"-add_delay" in $options} {
+    error "paths: an output delay against [get_full_name $pin] has -add_delay, which is not handled"
+  }
+  set sides {}
+  foreach side {max min} {
+    if {"-$side" in $options} {
+      lappend sides $side
+    }
+  }
+  set options [lsearch -all -inline -not -regexp $options {^-(max|min)$}]
+  set clock [lindex [get_clocks [lindex $options [expr {[lsearch -exact $options -clock] + 1}]]] 0]
+  set edge [expr {"-clock_fall" in $options ? "fall" : "rise"}]
+  set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+  foreach side [expr {[llength $sides] ? $sides : {max min}}] {
+    set latency [expr {[get_property $pin arrival_${side}_$edge] - $edge_time}]
+    set_output_delay {*}$options -$side [expr {$delay - $latency}] $ports
+    foreach port $ports {
+      dict set reference_latency [get_full_name $port] $side $latency
+    }
+  }
+}
 
 set channel [open $report w]
 proc say {line} {
@@ -269,14 +316,18 @@ proc breakdown {path_end side} {
   }
   set read $sram
   set end [get_property $path_end endpoint]
+  set reference 0.0
+  if {[dict exists $::reference_latency [get_full_name $end] $side]} {
+    set reference [dict get $::reference_latency [get_full_name $end] $side]
+  }
   if {[$end is_top_level_port]} {
-    set outside [expr {$outside + [$path_end margin] * 1e9}]
+    set outside [expr {$outside + [$path_end margin] * 1e9 + ($side eq "max" ? $reference : -$reference)}]
   } elseif {[macro_pin $end]} {
     set sram [expr {$sram + [$path_end margin] * 1e9}]
   }
   set skew ""
   if {!$bound} {
-    set skew [format %+.3f [expr {[$path_end target_clk_delay] * 1e9 - $launch}]]
+    set skew [format %+.3f [expr {[$path_end target_clk_delay] * 1e9 + $reference - $launch}]]
   }
   return [dict create slack [expr {[$path_end slack] * 1e9}] cells $cells wires $wires sram $sram read $read skew $skew \
     outside $outside start [get_full_name $start] end [get_full_name $end]]
