@@ -47,6 +47,7 @@ def main():
     parser.add_argument("hashes", type=Path, help="lines of 'HASH  PATH', paths from --root")
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--write", action="store_true", help="print the hashes of the listed files instead")
+    parser.add_argument("--only", action="append", help="check this listed path alone (repeatable)")
     args = parser.parse_args()
 
     entries = []
@@ -55,6 +56,11 @@ def main():
         if len(fields) != 2 or len(fields[0]) != 64:
             sys.exit(f"release check: {args.hashes}:{number} is not 'HASH  PATH'")
         entries.append(fields)
+    if args.only:
+        unlisted = sorted(set(args.only) - {name for _, name in entries})
+        if unlisted:
+            sys.exit(f"release check: {args.hashes} does not list {' '.join(unlisted)}")
+        entries = [entry for entry in entries if entry[1] in args.only]
     if not entries:
         sys.exit(f"release check: {args.hashes} lists no file")
 
