@@ -20,6 +20,7 @@ p4-gds: $(P4)/final.gds
 P4_VIEWS := $(P4)/views
 P4_VIEW_INPUTS = $(P4)/final.odb $(P4_TREE)/flow/views.tcl $(P4_FLOW_SHARED) $(KIT_LIBS) $(KIT_LEFS)
 P4_VIEW_FILES := $(P4_VIEWS)/$(TOP).gds $(P4_VIEWS)/$(TOP).lef $(P4_VIEWS)/$(TOP).v $(P4_VIEWS)/$(TOP)_spares.csv \
+	$(P4_VIEWS)/$(TOP)_chain_order.csv \
 	$(foreach corner,$(VIEW_CORNERS),$(P4_VIEWS)/$(TOP)_$(corner).spef $(P4_VIEWS)/$(TOP)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(P4_VIEWS)/$(TOP)_$(mode).sdc)
 

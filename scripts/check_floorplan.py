@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import fnmatch
 import os
 import re
@@ -11,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+REPEATER = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$")
 ORIENT_DEF = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 
 
@@ -111,6 +113,15 @@ def read_lef(path, masters):
         }
 
 
+# Spare map: what each spare now does, empty when unused
+def read_scan_spares(path):
+    with open(path, newline="") as channel:
+        rows = list(csv.DictReader(channel))
+    if not rows or not {"instance", "used"} <= rows[0].keys():
+        raise Unreadable(f"spare map {path} has no instance and used columns")
+    return {row["instance"]: (row["used"] or "").strip() for row in rows}
+
+
 # DEF: die, rows, components, pins and nets
 def read_def(path):
     text = path.read_text()
@@ -201,7 +212,7 @@ class Report:
             self.failed.append(name)
 
 
-def check(def_path, settings_path, limits_path):
+def check(def_path, settings_path, limits_path, spare_map_path=None):
     report = Report()
     values = read_settings(settings_path)
     print(f"read: settings {settings_path}: {len(values)} values")
@@ -325,12 +336,17 @@ def check(def_path, settings_path, limits_path):
                   f"signal layers {' '.join(sorted(layers, key=LAYER_ORDER.index))}" + (f"; above {top_layer}: {' '.join(high)}" if high else ""))
 
     # Scan chains
-    check_chains(report, values, design, masters)
+    spares = None
+    if spare_map_path is not None:
+        spares = read_scan_spares(spare_map_path)
+        print(f"read: spare map {spare_map_path}: {len(spares)} cells, "
+              f"{sum(1 for used in spares.values() if used)} in use")
+    check_chains(report, values, design, masters, spares)
 
     return report.failed
 
 
-def check_chains(report, values, design, masters):
+def check_chains(report, values, design, masters, spares=None):
     components = design["components"]
     nets = design["nets"]
     spare_prefix = setting(values, "spare_prefix")
@@ -358,8 +374,7 @@ def check_chains(report, values, design, masters):
         return None
 
     def is_repeater(instance):
-        master = components[instance]["master"]
-        return re.search(r"__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$", master) is not None
+        return REPEATER.search(components[instance]["master"]) is not None or instance in delays
 
     def clock_root(instance):
         net = net_of.get((instance, "CLK"))
@@ -379,8 +394,14 @@ def check_chains(report, values, design, masters):
             net = net_of.get((source[0], follow))
         return None
 
-    flops = {name for name, component in components.items()
-             if "SCD" in masters[component["master"]]["pins"] and not name.startswith(spare_prefix)}
+    # With a spare map, a used spare flop must be on a chain and only unused spare flops are exempt.
+    flops = {name for name, component in components.items() if "SCD" in masters[component["master"]]["pins"]}
+    if spares is None:
+        flops = {name for name in flops if not name.startswith(spare_prefix)}
+        delays = set()
+    else:
+        flops = {name for name in flops if spares.get(name, "unlisted")}
+        delays = {name for name, used in spares.items() if used.startswith("scan delay")}
 
     def next_hops(net, seen):
         hops = []
@@ -394,6 +415,15 @@ def check_chains(report, values, design, masters):
             elif pin == "SCD" and instance in flops:
                 hops.append(("FLOP", instance))
             elif direction(instance, pin) == "INPUT" and is_repeater(instance):
+                # A delay gate has both inputs on its link, so the second input leads nowhere new.
+                if instance in delays:
+                    if (instance, None) in seen:
+                        continue
+                    seen.add((instance, None))
+                    inputs = [name for name, kind in masters[components[instance]["master"]]["pins"].items()
+                              if kind == "INPUT"]
+                    if any(net_of.get((instance, name)) != net for name in inputs):
+                        problems.append(f"scan delay {instance} has an input off its link")
                 output = [name for name, kind in masters[components[instance]["master"]]["pins"].items() if kind == "OUTPUT"]
                 if output and (instance, output[0]) in net_of:
                     hops.extend(next_hops(net_of[(instance, output[0])], seen))
@@ -453,9 +483,10 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
     parser.add_argument("--limits", type=Path, default=ROOT / "signoff" / "drs.limits.toml")
+    parser.add_argument("--spare-map", type=Path, help="spare map with a used column; used spare flops must be on a chain")
     arguments = parser.parse_args()
     try:
-        failed = check(arguments.def_file, arguments.settings, arguments.limits)
+        failed = check(arguments.def_file, arguments.settings, arguments.limits, arguments.spare_map)
     except (Unreadable, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL unreadable: {error}")
         return 1
