@@ -390,3 +390,114 @@ verified and handed over.
      - "Inputs that D4 does not change" holds for the layout, not for the testbench and model, which the base and revision B share.
      - The sentence names the layout inputs, and the base's and revision B's benches, coverage and mutants run again on the changed testbench.
      - CI; runs r14 and r15
+
+Revision B on the scan chains
+-----------------------------
+
+The plan to put revision B's three spare flops on the clk_core chains was
+worked through against revision B's ECO check, the floorplan check's chain
+walk, the shift simulation, the spare check and the release hashes. S-6 to S-8
+are the review's lesser points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S-1
+     - high
+     - Revision B's ECO check freezes every scan data pin and scan output, so moving B's SCD to a new flop's Q reports a changed scan point on three chains, spare delay gates fail the spare count, and the check's model still ties SCD and SCE low.
+     - A third step, the scan stitch, writes an explicit edit list. Its own check requires the netlist to differ from the backlog step's by exactly those edits, with every other pin, scan points included, unchanged.
+     - ``make revb-check``; a netlist with one more scan input cut fails it
+   * - S-2
+     - high
+     - The chain walk skips instances named as spares and passes only repeater cells, so it stops at the first stitched flop and reports every flop after it as on no chain.
+     - The walk passes through spare flops that the spare map marks used and through spare gates marked as scan delay.
+     - revision B's floorplan check and chain order
+   * - S-3
+     - high
+     - "Every flop on a chain" either fails on revision B's 172 unused spare flops or, with all spares exempt by name, lets release 1.0's three unscanned flops pass.
+     - Only spare flops with an empty used column are exempt. Revision B's chain report and order are written from its routed netlist. Release 1.0's revision B, rebuilt from its steps, must fail.
+     - revision B's floorplan check and scan shift, each with release 1.0's revision B as bad input
+   * - S-4
+     - high
+     - The clock gates' SCE pins are on ``test_mode``. A new flop joined there passes the func proofs, both sign-off modes and the shift simulation, but takes SCD in capture.
+     - The SCE source is traced from the ``scan_en`` port, at the port's polarity, and must lie off ``test_mode``'s tree. The proof holds only ``scan_en`` at 0.
+     - the stitch check; the proof of a netlist with an SCE on ``test_mode``'s tree fails
+   * - S-5
+     - medium
+     - The amended ECO changes revision B's final DEF, so the release-hash check against release 1.0 fails.
+     - The base is held to release 1.0 and D4 to release 1.1. Release 1.0's revision B is rebuilt from its steps and held to release 1.0. The amended revision B's hashes are recorded for release 1.2.
+     - ``make release-hashes``
+   * - S-6
+     - low
+     - The reach of the unused spare flops was only a note (release 1.0's revision B passed at 160.0 um).
+     - The spare check judges it for revision B, and the reorder and backlog steps keep it.
+     - revision B's spare check; release 1.0's revision B fails it
+   * - S-7
+     - low
+     - A base hold buffer on a cut link would be left driving nothing.
+     - The link's buffers stay at B and the first one takes its input from the new flop's Q.
+     - the stitch step's rule
+   * - S-8
+     - low
+     - A spare flop's Q or a weak spare gate cannot drive a long branch, so choosing links by chain balance first can break slew.
+     - Links are chosen by added wire and the flop's output tree first, and by chain balance only within 50 um of the shortest.
+     - the stitch log and revision B's sign-off
+
+The amended specification was then reviewed on its own by one reviewer,
+hunting faults at mode changes (shift, capture, ``test_mode`` and reset during
+shift). The review found the new flops' capture behaviour sound: their D cones
+hold flops and ports only, they clock on every edge in every mode, and the
+proof with ``test_mode`` free covers the reset bypass and the open clock gates.
+The findings were in how the step is built and how the test modes are stated.
+SR-7 was found in the same pass over the routed base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - high
+     - Release 1.0 put the release-transfer flop in the south channel, 281 um from the nearest chain flop. Any link adds over 560 um of scan wire, beyond what a spare flop's Q drives, and loads a flop that drives ``rel_flow``.
+     - The reorder and backlog steps count twice the wire from a candidate spare flop to the nearest scan flop.
+     - the stitch log (links and added wire); revision B's sign-off
+   * - SR-2
+     - medium
+     - "A two-input gate with both inputs on the link" includes nand2 and nor2, which invert the chain, and hold was asked at ff only.
+     - Delay gates are and2_1 or or2_1 with joined inputs. Hold is met at ff and ss.
+     - the stitch step's rule; the shift simulation; shift hold in sign-off
+   * - SR-3
+     - high
+     - The ``scan_en`` tree is built of inverter pairs, so a trace through buffers alone reaches no net that feeds an SCE pin, and a trace that ignores inverters can join a net of the wrong polarity.
+     - The trace passes buffers and inverters and keeps only nets of the port's polarity that already drive SCE pins.
+     - the stitch check (SCE on ``scan_en``'s tree at its polarity); the proof
+   * - SR-4
+     - medium
+     - Both sign-off modes hold ``scan_en`` constant, so the new SCE joins are neither timed nor slew-checked, and the text gave no capture mode or ``scan_en`` timing.
+     - Capture is in the mode table. ``scan_en`` changes with the clocks stopped, at least one shift period before the next clk_core edge. The step reports the slew at each new SCE with the constant dropped.
+     - the stitch report
+   * - SR-5
+     - low
+     - The interface said that three chains each grow by one flop, but the choice rule can put two flops on one chain.
+     - The interface says a chain grows by one flop for each flop it takes, and refers to the chain order view.
+     - *boryeong-drs interface*, Metal-only respin notes
+   * - SR-6
+     - medium
+     - In ``test_mode`` the backlog flag reads ``rst_core_n`` as data through the reset bypass, which no base flop does, and the text held only the core reset during shift.
+     - Both resets are held high in every shift and capture, and the resets are tested by patterns of their own.
+     - specification and interface (no capture simulation was run)
+   * - SR-7
+     - high
+     - Some base links run through buffers that also drive functional loads. Moving such a buffer to the new flop's Q would carry function onto it.
+     - A link is taken only if its buffers drive nothing else.
+     - the stitch step's rule; the proof

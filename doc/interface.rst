@@ -357,12 +357,13 @@ release times of one flow        never fall from packet to packet  can fall wher
   (167.8 ms) holds (*boryeong-drs specification*, Metal-only respin).
 * The three flops that revision B adds, one for ``reorder`` (the sample of
   the selected profile's bit) and two for ``backlog``, are spare flops on
-  clk_core scan chains. Each takes one link of a chain, so three clk_core
-  chains are one flop longer than in the base and their order differs there;
-  the clk_ring chain and the other links are as in the base. Their SCE is on
-  the ``scan_en`` tree. Test patterns are made for each revision from its own
-  chain order, which is a hand-off view (*boryeong-drs specification*,
-  Metal-only respin, Scan stitch).
+  clk_core scan chains. Each takes one link of a chain, so a chain is one flop
+  longer for each flop that it takes, and its order differs from the base's
+  there. The clk_ring chain and the other links are as in the base. Their SCE
+  is on the ``scan_en`` tree. Test patterns are made for each revision from its
+  own chain order, which is a hand-off view, with both resets held high in
+  shift and capture (*boryeong-drs specification*, Metal-only respin, Scan
+  stitch).
 
 Derivative D4
 ~~~~~~~~~~~~~

@@ -372,12 +372,16 @@ the buffer manager must return the head of every non-empty queue again once
 ``head_ready`` rises (second-review case 1); the interface description gives
 this rule.
 
-=======  ===============================  ================================
+=======  ===============================  ===============================================
 mode     clocks                           held
-=======  ===============================  ================================
+=======  ===============================  ===============================================
 func     clk_core 12.82 ns, clk_ring 50   ``scan_en`` = 0, ``test_mode`` = 0
-shift    both 50 ns                       ``scan_en`` = 1, ``test_mode`` = 1
-=======  ===============================  ================================
+shift    both 50 ns                       ``scan_en`` = 1, ``test_mode`` = 1, resets high
+capture  both 50 ns                       ``scan_en`` = 0, ``test_mode`` = 1, resets high
+=======  ===============================  ===============================================
+
+Func and shift are the sign-off's modes. Capture is not timed on its own. Its
+paths are those of func at a 50 ns period, with the clock gates open.
 
 Full scan has eight chains: seven on clk_core and one on clk_ring, so no chain
 crosses a domain. The spare flops are left out of them in the base. Revision B
@@ -598,7 +602,11 @@ base, and its chains' order and lengths are its own.
 The reorder and backlog steps choose their spare flops so that, after all three
 steps, every flop of the block lies within 150 um of a spare flop that is still
 unused. A spare flop that is the only unused one within 150 um of some flop is
-not taken while another serves as well.
+not taken while another serves as well. Each step also counts twice the wire
+from a candidate spare flop to the nearest scan flop, since the stitch runs a
+link there and back, and takes spare flops only from clusters that no step has
+used yet, so that the flop's own gates and a repeater for its output stand
+beside it.
 
 Reorder
 ~~~~~~~
@@ -724,34 +732,42 @@ explicit edit list, and changes no other scan point of the block.
 * Link. Each of the three flops (F) takes one link of a clk_core chain, from
   flop A's Q to flop B's SCD. The link is cut: F's SCD joins the net that A's
   Q drives, and B's SCD moves to F's Q. The chain then runs A, F, B and is one
-  flop longer. Where the link runs through a base hold buffer, the buffer stays
-  at B and its input moves from A's net to F's Q, so it lies on the new link
-  from F to B. No link of the clk_ring chain is cut.
+  flop longer. Where the link runs through base hold buffers, they stay at B
+  and the first one's input moves from A's net to F's Q, so they lie on the new
+  link from F to B. A link is taken only if its buffers drive nothing else,
+  because a shared buffer would carry function to F's Q. No link of the
+  clk_ring chain is cut.
 * Choice. Links are chosen first by the wire that they add (A's Q to F's SCD
   plus F's Q to B's SCD, from pin to pin) and by the slew that F's Q then has at
   ss, and only then by chain balance. Among the links that meet the slew limit
   and add no more than 50 um over the shortest, the one on the chain with the
   fewest flops is taken, and then the shortest. No two flops take one link.
-* Enable. F's SCE joins a net of the ``scan_en`` port's buffer tree, traced
-  from the port through buffers only: the net with a load nearest F. It never
-  joins a ``test_mode`` net. ``test_mode`` also drives the pins named SCE on
-  the clock gates, and a flop on it would take SCD in capture.
+* Enable. F's SCE joins a net of the ``scan_en`` port's tree, traced from the
+  port through buffers and inverters: the net of the port's own polarity that
+  drives the SCE pin nearest F. It never joins a ``test_mode`` net.
+  ``test_mode`` also drives the pins named SCE on the clock gates, and a flop on
+  it would take SCD in capture.
 * Ties. The tie cell of F's cluster gives up F's SCD and SCE and goes on tying
   the cluster's unused cells.
 * Shift timing. Both flops of each new link are on clk_core, so the link needs
-  no lock-up latch. Hold in shift at ff on each new link is met by its wire,
-  and where a link is still too fast, by spare gates as delay on it (a
-  two-input gate with both inputs on the link). Slew and load on the new scan
-  nets are met at every corner.
+  no lock-up latch. Hold in shift at ff and ss on each new link is met by its
+  wire, and where a link is still too fast, by spare gates as delay on it: an
+  and2_1 or or2_1 with both inputs on the link, which does not invert. Slew and
+  load on the new scan nets are met at every corner. ``scan_en`` is held
+  constant in both sign-off modes, so the step reports the slew at F's SCE
+  with the constant dropped.
 * Modes. In func (``scan_en`` 0, ``test_mode`` 0) and in capture (``scan_en``
   0, ``test_mode`` 1), F's SCE is 0 and F takes D as the reorder and backlog
   steps made it. In shift (``scan_en`` 1) it takes SCD like every chain flop.
   F has no reset pin. Its state clears as data, at clk_core edges with
   ``scan_en`` 0 while the synchronized core reset is asserted, and in
-  ``test_mode`` the synchronizer passes the reset pin. A core reset asserted
-  during shift clears the chain flops that have a reset pin and not F, so, as
-  for the base's chains, the core reset is held released during shift and
-  patterns load F through the chain.
+  ``test_mode`` the synchronizer passes the reset pin, so the backlog flag reads
+  ``rst_core_n`` as data there. A core reset asserted during shift clears the
+  chain flops that have a reset pin and not F. Both resets are therefore held
+  released in every shift and capture of the patterns, which load F through the
+  chain, and the resets are tested by patterns of their own. ``scan_en``
+  changes only while the clocks are stopped, at least one shift period (50 ns)
+  before the next clk_core edge.
 * Rules. Every rule of revision B holds: spare cells only, no cell added,
   removed, moved or resized, every layer from diffusion through li1 as in the
   base, met5, via4, pins, clock trees and outline unchanged, and the step
