@@ -69,9 +69,30 @@ endef
 
 $(eval $(call respin_equiv,base,$(DESIGN),$(OUT)/final.v,$(OUT)/synth.v,,))
 $(eval $(call respin_equiv,reorder,$(RESPIN)/design_reorder.json,$(RESPIN)/reorder.v,$(RESPIN)/synth_reorder/synth.v,$(RESPIN)/src_reorder/patches.txt,$(RESPIN)/equiv/base.txt))
-$(eval $(call respin_equiv,final,$(RESPIN)/design.json,$(RESPIN)/final.v,$(RESPIN)/synth/synth.v,$(RESPIN)/src/patches.txt,$(RESPIN)/equiv/reorder.txt))
+$(eval $(call respin_equiv,backlog,$(RESPIN)/design.json,$(RESPIN)/backlog.v,$(RESPIN)/synth/synth.v,$(RESPIN)/src/patches.txt,$(RESPIN)/equiv/reorder.txt))
+$(eval $(call respin_equiv,final,$(RESPIN)/design.json,$(RESPIN)/final.v,$(RESPIN)/synth/synth.v,$(RESPIN)/src/patches.txt,$(RESPIN)/equiv/backlog.txt))
 
-revb-equiv: $(RESPIN)/equiv/base.txt $(RESPIN)/equiv/reorder.txt $(RESPIN)/equiv/final.txt
+# A new flop whose SCE sits on test_mode's tree takes SCD in capture, so with test_mode free the
+# proof of such a netlist must fail.
+RESPIN_BAD_SCE := $(RESPIN)/equiv_bad_sce
+
+$(RESPIN_BAD_SCE)/txt/final.v: $(RESPIN)/final.v $(RESPIN)/final_stitch.txt scripts/revb_stitch.py
+	@mkdir -p $(@D)
+	python3 scripts/revb_stitch.py bad-input sce-on-test-mode --after $(RESPIN)/final.v --edits $(RESPIN)/final_stitch.txt --out $@
+
+$(RESPIN_BAD_SCE)/result.txt: $(RESPIN_BAD_SCE)/txt/final.v $(RESPIN)/equiv/final.txt
+	@mkdir -p $(RESPIN_LOGS)
+	@rm -f $@
+	@if $(EQUIV) --scan --design $(RESPIN)/design.json --netlist $< --hints $(RESPIN)/synth/synth_stages \
+		--work $(RESPIN_BAD_SCE)/work $(addprefix --lib ,$(RESPIN_EQUIV_LIBS)) > $(RESPIN_LOGS)/equiv_bad_sce.log 2>&1; then \
+		echo "FAIL revb equivalence: the netlist with an SCE on test_mode's tree was proved equal"; exit 1; fi
+	@grep -q 'Verdict:' $(RESPIN_LOGS)/equiv_bad_sce.log || \
+		{ echo "FAIL revb equivalence: no verdict on the netlist with an SCE on test_mode's tree, see $(RESPIN_LOGS)/equiv_bad_sce.log"; exit 1; }
+	@grep 'Verdict:' $(RESPIN_LOGS)/equiv_bad_sce.log | tail -n 1 | cut -c1-160 > $@
+	@echo "revb equivalence: the netlist with an SCE on test_mode's tree fails, as it must"
+
+revb-equiv: $(RESPIN)/equiv/base.txt $(RESPIN)/equiv/reorder.txt $(RESPIN)/equiv/backlog.txt $(RESPIN)/equiv/final.txt \
+		$(RESPIN_BAD_SCE)/result.txt
 	@cat $^
 
 # hand-off views
@@ -79,7 +100,7 @@ revb-equiv: $(RESPIN)/equiv/base.txt $(RESPIN)/equiv/reorder.txt $(RESPIN)/equiv
 RESPIN_VIEWS := $(RESPIN)/views
 RESPIN_VIEW_INPUTS = $(RESPIN)/final.odb flow/views.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS)
 RESPIN_VIEW_FILES := $(RESPIN_VIEWS)/$(TOP).gds $(RESPIN_VIEWS)/$(TOP).lef $(RESPIN_VIEWS)/$(TOP).v \
-	$(RESPIN_VIEWS)/$(TOP)_spares.csv $(RESPIN_VIEWS)/$(TOP)_xor.txt \
+	$(RESPIN_VIEWS)/$(TOP)_spares.csv $(RESPIN_VIEWS)/$(TOP)_xor.txt $(RESPIN_VIEWS)/$(TOP)_chain_order.csv \
 	$(foreach corner,$(VIEW_CORNERS),$(RESPIN_VIEWS)/$(TOP)_$(corner).spef $(RESPIN_VIEWS)/$(TOP)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(RESPIN_VIEWS)/$(TOP)_$(mode).sdc)
 

@@ -14,9 +14,21 @@ $(REVB_OWN)/final_unfilled.def: $(REVB_OWN)/final.def
 	grep -vE '^ +- [^ ]+ sky130_fd_sc_hd__fill_[0-9]+ ' $< > $@.new
 	mv $@.new $@
 
-revb-check-floorplan: $(REVB_OWN)/final_unfilled.def
+$(REVB_OWN)/r10/final_unfilled.def: $(REVB_OWN)/r10/final.def
+	grep -vE '^ +- [^ ]+ sky130_fd_sc_hd__fill_[0-9]+ ' $< > $@.new
+	mv $@.new $@
+
+# The chain walk passes the used spare flops and the stitch's delay gates and exempts only the
+# unused spare flops, so release 1.0's revision B, whose three flops are on no chain, fails it.
+revb-check-floorplan: $(REVB_OWN)/final_unfilled.def $(REVB_OWN)/r10/final_unfilled.def
 	@mkdir -p $(REVB_OWN_LOGS)
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< --spare-map $(REVB_OWN)/final_spares.csv
+	@log=$(REVB_OWN_LOGS)/floorplan_release_1.0.log; \
+	if python3 scripts/check_floorplan.py $(REVB_OWN)/r10/final_unfilled.def --spare-map $(REVB_OWN)/r10/final_spares.csv > $$log 2>&1; then \
+		echo "FAIL revb floorplan check: release 1.0's revision B passed the chain walk"; exit 1; fi; \
+	grep -q '^FAIL scan chains' $$log || { echo "FAIL revb floorplan check: release 1.0's revision B did not fail the chain walk, see $$log"; exit 1; }; \
+	grep '^FAIL scan chains' $$log
+	@echo "revb floorplan check: release 1.0's revision B fails the chain walk, as it must"
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_faults.def > $(REVB_OWN_LOGS)/floorplan_bad_input.log 2>&1; then \
 		echo "FAIL revb floorplan check: passed tests/cases/floorplan_faults.def"; exit 1; fi
 	@grep -q 'floorplan check: 6 failed' $(REVB_OWN_LOGS)/floorplan_bad_input.log || \
@@ -30,15 +42,24 @@ $(REVB_OWN_BAD)/spares_half_used.csv: $(REVB_OWN)/final_spares.csv
 	@mkdir -p $(@D)
 	awk -F, 'NR > 1 && $$1 % 2 == 0 && $$6 == "" {$$0 = $$0 "marked for the test"} {print}' $< > $@
 
-revb-check-spares: $(REVB_OWN)/final.def $(REVB_OWN)/final_spares.csv $(REVB_OWN_BAD)/spares_half_used.csv
+# The unused spare flops must reach every flop as well, which release 1.0's revision B (rebuilt in
+# r10/) misses.
+revb-check-spares: $(REVB_OWN)/final.def $(REVB_OWN)/final_spares.csv $(REVB_OWN_BAD)/spares_half_used.csv \
+		$(REVB_OWN)/r10/final.def $(REVB_OWN)/r10/final_spares.csv
 	@mkdir -p $(REVB_OWN_LOGS)
-	python3 scripts/check_spares.py $< --spare-map $(REVB_OWN)/final_spares.csv
+	python3 scripts/check_spares.py $< --spare-map $(REVB_OWN)/final_spares.csv --flop-reach
 	@log=$(REVB_OWN_LOGS)/spares_bad_input.log; \
-	if python3 scripts/check_spares.py $< --spare-map $(REVB_OWN_BAD)/spares_half_used.csv > $$log 2>&1; then \
+	if python3 scripts/check_spares.py $< --spare-map $(REVB_OWN_BAD)/spares_half_used.csv --flop-reach > $$log 2>&1; then \
 		echo "FAIL revb spares: passed $(REVB_OWN_BAD)/spares_half_used.csv"; exit 1; fi; \
 	grep -q '^FAIL share' $$log && grep -q '^FAIL reach' $$log || \
 		{ echo "FAIL revb spares: the half-used map did not fail the share and the reach, see $$log"; exit 1; }
 	@echo "revb spares: fail on $(REVB_OWN_BAD)/spares_half_used.csv, as they must"
+	@log=$(REVB_OWN_LOGS)/spares_release_1.0.log; \
+	if python3 scripts/check_spares.py $(REVB_OWN)/r10/final.def --spare-map $(REVB_OWN)/r10/final_spares.csv --flop-reach > $$log 2>&1; then \
+		echo "FAIL revb spares: release 1.0's revision B passed"; exit 1; fi; \
+	grep -q '^FAIL spare flop reach' $$log || { echo "FAIL revb spares: release 1.0's revision B did not fail the spare flop reach, see $$log"; exit 1; }; \
+	grep '^FAIL spare flop reach' $$log
+	@echo "revb spares: release 1.0's revision B fails the spare flop reach, as it must"
 
 # clock trees at every corner and mode
 REVB_OWN_CLOCK_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(REVB_OWN)/views/$(TOP)_$(corner).spef) \
@@ -60,14 +81,22 @@ revb-check-clocks: $(REVB_OWN)/final.odb $(REVB_OWN_CLOCK_VIEWS)
 	echo "revb clocks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-# scan shift through the base's chains
-# The routed netlist carries the tree, repair buffers and spares. Its chains must keep the base's
-# order and lengths, so the shift expects what the base's chain report and order give.
-REVB_OWN_SCAN = --netlist $(REVB_OWN)/final.v --report $(OUT)/reports/4_scan_chains.rpt --order $(OUT)/reports/4_scan_order.txt
+# scan shift through revision B's chains
+# The lengths and order are those that the routed netlist gives, checked against the base's order
+# with the stitched flops in place. Release 1.0's revision B, with three flops fewer, must fail.
+REVB_OWN_CHAINS = --report $(REVB_OWN)/reports/chains.rpt --order $(REVB_OWN)/reports/chain_order.txt
+REVB_OWN_SCAN = --netlist $(REVB_OWN)/final.v $(REVB_OWN_CHAINS)
 
-revb-scan-shift: $(REVB_OWN)/final.v $(OUT)/4_scan_stitch.odb
+revb-scan-shift: $(REVB_OWN)/final.v $(REVB_OWN)/reports/chains.rpt $(REVB_OWN)/reports/chain_order.txt $(REVB_OWN)/r10/final.v
 	SCAN_WORK=$(REVB_OWN)/scan_shift SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh $(REVB_OWN_SCAN)
 	SCAN_WORK=$(REVB_OWN)/scan_shift SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh --cut 3 $(REVB_OWN_SCAN)
+	@mkdir -p $(REVB_OWN_LOGS)
+	@log=$(REVB_OWN_LOGS)/scan_shift_release_1.0.log; \
+	if SCAN_WORK=$(REVB_OWN)/scan_shift_r10 SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh --netlist $(REVB_OWN)/r10/final.v \
+		$(REVB_OWN_CHAINS) > $$log 2>&1; then echo "FAIL revb scan shift: release 1.0's revision B passed"; exit 1; fi; \
+	grep -q '^scan_shift: FAIL' $$log || { echo "FAIL revb scan shift: release 1.0's revision B gave no failing verdict, see $$log"; exit 1; }; \
+	grep '^scan_shift: FAIL' $$log
+	@echo "revb scan shift: release 1.0's revision B fails at revision B's chain lengths, as it must"
 
 # reset in four states, on the patched RTL
 revb-reset-x: $(REVB_OWN)/design.json

@@ -28,7 +28,7 @@ def read_spare_map(path):
     return {row["instance"]: row for row in rows}
 
 
-def check(def_path, settings_path, spare_map_path=None):
+def check(def_path, settings_path, spare_map_path=None, flop_reach=False):
     values = read_settings(settings_path)
     prefix = setting(values, "spare_prefix")
     masters = {}
@@ -105,11 +105,19 @@ def check(def_path, settings_path, spare_map_path=None):
           f"from a cluster ({worst_name}), limit {REACH_UM:.0f} um")
     failed |= not reach_ok
 
-    # A cluster has a single spare flop, and using one leaves its neighbours' flops beyond the
-    # limit from some flops, so the reach of the spare flops left is given but not judged.
+    # A cluster has a single spare flop, so the reach of the spare flops left is judged only where
+    # the respin's steps were told to keep it.
     if spare_map_path is not None:
         name, distance = farthest(flops, spare_flops)
-        print(f"note: {len(spare_flops)} spare flops unused, farthest flop {distance:.1f} um from one ({name})")
+        if flop_reach:
+            flop_ok = distance <= REACH_UM
+            print(f"{'PASS' if flop_ok else 'FAIL'} spare flop reach: {len(spare_flops)} spare flops unused, "
+                  f"farthest flop {distance:.1f} um from one ({name}), limit {REACH_UM:.0f} um")
+            failed |= not flop_ok
+        else:
+            print(f"note: {len(spare_flops)} spare flops unused, farthest flop {distance:.1f} um from one ({name})")
+    elif flop_reach:
+        raise Unreadable("the spare flop reach needs a spare map")
     return failed
 
 
@@ -127,9 +135,10 @@ def main():
     parser.add_argument("def_path", type=Path)
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--spare-map", type=Path, help="spare map with a used column; only the unused spares count")
+    parser.add_argument("--flop-reach", action="store_true", help="judge the reach of the unused spare flops")
     args = parser.parse_args()
     try:
-        failed = check(args.def_path, args.settings, args.spare_map)
+        failed = check(args.def_path, args.settings, args.spare_map, args.flop_reach)
     except (Unreadable, OSError, KeyError) as error:
         print(f"FAIL unreadable: {error}")
         return 1
