@@ -7,19 +7,19 @@
 # released (commit d65d8da), and runs/release_1.1.sha256 those of D4 in runs r14 and r15 (commit
 # 5ce5aaf), each written by scripts/release_check.py --write on that build. The merge stamps each
 # GDS with the time that it was written, so a GDS is compared without those dates. Revision B
-# changed in release 1.2; its release 1.0 steps are rebuilt in $(BUILD)/revb/r10 and their DEF
-# compared.
+# changed in release 1.2 by its scan stitch, which works on the result of release 1.0's reorder
+# and backlog steps, so the backlog step's DEF must be release 1.0's revision B.
 RELEASE_HASHES := runs/release_1.0.sha256
 RELEASE_P4_HASHES := runs/release_1.1.sha256
 RELEASE_BAD := $(BUILD)/release_bad
-RELEASE_R10 := $(BUILD)/release_r10
+RELEASE_REVB_1_0 := $(BUILD)/release_revb_1.0
 
-release-hashes: $(OUT)/final.def $(OUT)/final.gds $(BUILD)/revb/r10/final.def p4-gds
-	@mkdir -p $(LOGS) $(RELEASE_R10)/revb
+release-hashes: $(OUT)/final.def $(OUT)/final.gds $(BUILD)/revb/backlog.def p4-gds
+	@mkdir -p $(LOGS) $(RELEASE_REVB_1_0)/revb
 	python3 scripts/release_check.py $(RELEASE_HASHES) --root $(BUILD) --only drs/final.def --only drs/final.gds
 	python3 scripts/release_check.py $(RELEASE_P4_HASHES) --root $(BUILD)
-	@ln -sfn $(abspath $(BUILD))/revb/r10/final.def $(RELEASE_R10)/revb/final.def
-	python3 scripts/release_check.py $(RELEASE_HASHES) --root $(RELEASE_R10) --only revb/final.def
+	@ln -sfn $(abspath $(BUILD))/revb/backlog.def $(RELEASE_REVB_1_0)/revb/final.def
+	python3 scripts/release_check.py $(RELEASE_HASHES) --root $(RELEASE_REVB_1_0) --only revb/final.def
 	@rm -rf $(RELEASE_BAD)
 	@mkdir -p $(RELEASE_BAD)/drs
 	@sed '$$s/$$/ /' $(OUT)/final.def > $(RELEASE_BAD)/drs/final.def

@@ -1,6 +1,6 @@
 # Revision B: the patched RTL synthesized, patched onto spare cells of the routed base, and routed
 
-.PHONY: revb-synth revb-patch revb-route revb-r10 revb-check revb-timing revb-gds
+.PHONY: revb-synth revb-patch revb-route revb-check revb-timing revb-gds
 
 REVB := $(BUILD)/revb
 REVB_LOGS := $(REVB)/logs
@@ -29,37 +29,31 @@ revb-synth: $(REVB)/synth_reorder/synth.v $(REVB)/synth/synth.v
 REVB_PATCH_OPTIONS := --liberty $(CELL_LIB) --hold scan_en=0 --ignore 'scan_out*'
 REVB_ECO_INPUTS = flow/revb/eco.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS) $(KIT_CELL_LEF)
 
-# step, net stem, database patched, its netlist, its spare map, synthesized patched RTL, options
-# The steps keep every flop within reach of an unused spare flop, count the wire to a scan link,
-# take spare flops from untouched clusters only, and copy a driver only where the copy keeps the
-# slew of the nets it loads. Without those options they are release 1.0's steps, which r10/
-# rebuilds as the scan checks' bad input.
-REVB_STEP_OPTIONS := DRS_ECO_REACH=150 DRS_ECO_STITCH=1 DRS_ECO_WHOLE_CLUSTER=1 DRS_ECO_COPY_SLEW=1
-
+# step, net stem, database patched, its netlist, its spare map, synthesized patched RTL
+# The reorder and backlog steps are release 1.0's, so the backlog step's DEF is release 1.0's
+# revision B, which the release check compares and the scan checks take as their bad input.
 define revb_step
 $(REVB)/$(1).patch.stamp: $(4) $(5) $(6) FORCE
 	$$(call stamp,$(4) $(5) $(6) scripts/eco_patch.py $(CELL_LIB),eco_patch $(2) $(REVB_PATCH_OPTIONS))
 
 $(REVB)/$(1).patch: $(REVB)/$(1).patch.stamp
-	@mkdir -p $(REVB_LOGS) $$(@D)
+	@mkdir -p $(REVB_LOGS)
 	python3 scripts/eco_patch.py find --base $(4) --patched $(6) --spare-map $(5) --tag $(2) $(REVB_PATCH_OPTIONS) \
-		--out $$@ --report $(REVB)/$(1)_patch.txt --work $(REVB)/work_$(subst /,_,$(1)) 2>&1 | tee $(REVB_LOGS)/patch_$(subst /,_,$(1)).log
+		--out $$@ --report $(REVB)/$(1)_patch.txt --work $(REVB)/work_$(1) 2>&1 | tee $(REVB_LOGS)/patch_$(1).log
 
 $(REVB)/$(1).stamp: $(3) $(5) $(REVB)/$(1).patch FORCE
-	$$(call stamp,$(3) $(5) $(REVB)/$(1).patch $(REVB_ECO_INPUTS),$(PNR) flow/revb/eco.tcl $(1) $(7))
+	$$(call stamp,$(3) $(5) $(REVB)/$(1).patch $(REVB_ECO_INPUTS),$(PNR) flow/revb/eco.tcl $(1))
 
 $(REVB)/$(1).odb $(REVB)/$(1).def $(REVB)/$(1).v $(REVB)/$(1)_spares.csv &: $(REVB)/$(1).stamp
-	@mkdir -p $(REVB_LOGS) $(dir $(REVB)/$(1))reports
-	$(7) DRS_OUT=$(dir $(REVB)/$(1)) DRS_ECO_DB=$(3) DRS_ECO_PATCH=$(REVB)/$(1).patch DRS_ECO_SPARES=$(5) \
-		DRS_ECO_RESULT=$(REVB)/$(1) $(PNR) flow/revb/eco.tcl 2>&1 | tee $(REVB_LOGS)/eco_$(subst /,_,$(1)).log
+	@mkdir -p $(REVB_LOGS)
+	DRS_OUT=$(REVB) DRS_ECO_DB=$(3) DRS_ECO_PATCH=$(REVB)/$(1).patch DRS_ECO_SPARES=$(5) DRS_ECO_RESULT=$(REVB)/$(1) \
+		$(PNR) flow/revb/eco.tcl 2>&1 | tee $(REVB_LOGS)/eco_$(1).log
 	@for file in $(REVB)/$(1).odb $(REVB)/$(1).def $(REVB)/$(1).v $(REVB)/$(1)_spares.csv; do \
 		test -s $$$$file || { echo "revb: $$$$file not written"; exit 1; }; done
 endef
 
-$(eval $(call revb_step,reorder,reorder,$(OUT)/final.odb,$(OUT)/final.v,$(OUT)/reports/10_spares.csv,$(REVB)/synth_reorder/synth.v,$(REVB_STEP_OPTIONS)))
-$(eval $(call revb_step,backlog,backlog,$(REVB)/reorder.odb,$(REVB)/reorder.v,$(REVB)/reorder_spares.csv,$(REVB)/synth/synth.v,$(REVB_STEP_OPTIONS)))
-$(eval $(call revb_step,r10/reorder,reorder,$(OUT)/final.odb,$(OUT)/final.v,$(OUT)/reports/10_spares.csv,$(REVB)/synth_reorder/synth.v,))
-$(eval $(call revb_step,r10/final,backlog,$(REVB)/r10/reorder.odb,$(REVB)/r10/reorder.v,$(REVB)/r10/reorder_spares.csv,$(REVB)/synth/synth.v,))
+$(eval $(call revb_step,reorder,reorder,$(OUT)/final.odb,$(OUT)/final.v,$(OUT)/reports/10_spares.csv,$(REVB)/synth_reorder/synth.v))
+$(eval $(call revb_step,backlog,backlog,$(REVB)/reorder.odb,$(REVB)/reorder.v,$(REVB)/reorder_spares.csv,$(REVB)/synth/synth.v))
 
 # scan stitch of the three spare flops, on the backlog step's result
 REVB_STITCH_INPUTS = $(REVB)/backlog.odb $(REVB)/backlog_spares.csv $(OUT)/reports/4_scan_order.txt \
@@ -78,7 +72,6 @@ $(REVB)/final.odb $(REVB)/final.def $(REVB)/final.v $(REVB)/final_spares.csv $(R
 
 revb-patch: $(REVB)/reorder.patch $(REVB)/backlog.patch
 revb-route: $(REVB)/reorder.def $(REVB)/reorder.v $(REVB)/backlog.def $(REVB)/backlog.v $(REVB)/final.def $(REVB)/final.v
-revb-r10: $(REVB)/r10/final.def $(REVB)/r10/final.v
 
 # checks of each step
 # The placement of every cell, fill included, must equal the base's; the spare cells in use must be

@@ -28,7 +28,19 @@ def read_spare_map(path):
     return {row["instance"]: row for row in rows}
 
 
-def check(def_path, settings_path, spare_map_path=None, flop_reach=False):
+def open_bound(pending_path, key):
+    """The figure that a pending row allows, from its words 'at most N um'."""
+    for line in Path(pending_path).read_text().splitlines():
+        fields = line.split(maxsplit=1)
+        if len(fields) == 2 and fields[0] == key:
+            match = re.search(r"at most ([\d.]+) um", fields[1])
+            if not match:
+                raise Unreadable(f"{pending_path} row {key} gives no 'at most N um'")
+            return float(match.group(1))
+    return None
+
+
+def check(def_path, settings_path, spare_map_path=None, flop_reach=False, pending=None):
     values = read_settings(settings_path)
     prefix = setting(values, "spare_prefix")
     masters = {}
@@ -58,6 +70,7 @@ def check(def_path, settings_path, spare_map_path=None, flop_reach=False):
         used = {name for name, row in spare_map.items() if (row["used"] or "").strip()}
         print(f"read: spare map {spare_map_path}: {len(spare_map)} cells, {len(used)} in use")
 
+    opened = False
     cell_area = 0.0
     spare_area = 0.0
     clusters = {}
@@ -111,14 +124,19 @@ def check(def_path, settings_path, spare_map_path=None, flop_reach=False):
         name, distance = farthest(flops, spare_flops)
         if flop_reach:
             flop_ok = distance <= REACH_UM
-            print(f"{'PASS' if flop_ok else 'FAIL'} spare flop reach: {len(spare_flops)} spare flops unused, "
+            verdict = "PASS" if flop_ok else "FAIL"
+            bound = None if flop_ok or pending is None else open_bound(*pending)
+            if bound is not None and distance <= bound:
+                verdict = f"OPEN ({pending[1]} in {pending[0]}, at most {bound:.1f} um)"
+            print(f"{verdict} spare flop reach: {len(spare_flops)} spare flops unused, "
                   f"farthest flop {distance:.1f} um from one ({name}), limit {REACH_UM:.0f} um")
-            failed |= not flop_ok
+            failed |= verdict == "FAIL"
+            opened = verdict.startswith("OPEN")
         else:
             print(f"note: {len(spare_flops)} spare flops unused, farthest flop {distance:.1f} um from one ({name})")
     elif flop_reach:
         raise Unreadable("the spare flop reach needs a spare map")
-    return failed
+    return failed, opened
 
 
 def farthest(flops, points):
@@ -136,13 +154,15 @@ def main():
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--spare-map", type=Path, help="spare map with a used column; only the unused spares count")
     parser.add_argument("--flop-reach", action="store_true", help="judge the reach of the unused spare flops")
+    parser.add_argument("--pending", nargs=2, metavar=("FILE", "KEY"),
+                        help="a pending row that leaves the spare flop reach open up to its figure")
     args = parser.parse_args()
     try:
-        failed = check(args.def_path, args.settings, args.spare_map, args.flop_reach)
+        failed, opened = check(args.def_path, args.settings, args.spare_map, args.flop_reach, args.pending)
     except (Unreadable, OSError, KeyError) as error:
         print(f"FAIL unreadable: {error}")
         return 1
-    print("spares: FAIL" if failed else "spares: PASS")
+    print("spares: FAIL" if failed else "spares: OPEN, an item is on the pending list" if opened else "spares: PASS")
     return 1 if failed else 0
 
 

@@ -489,69 +489,6 @@ foreach flop $flops {
   }
 }
 
-# Spare reach
-# With DRS_ECO_REACH set, a free spare flop that is the only one within that distance of some flop
-# is kept free while another spot leaves the margin, so that every flop, the new ones included,
-# keeps an unused spare flop within reach after the step.
-set reach [expr {[info exists ::env(DRS_ECO_REACH)] ? $::env(DRS_ECO_REACH) : ""}]
-set flop_points {}
-if {$reach ne ""} {
-  set free_flops [dict get $free $spare_flop]
-  foreach inst [$block getInsts] {
-    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]] && $inst ni $free_flops} {
-      lappend flop_points [centre $inst]
-    }
-  }
-  puts "eco: spare reach $reach um kept for [llength $flop_points] flops, [llength $free_flops] spare flops free"
-}
-
-proc sole_spare_flops {} {
-  set places {}
-  foreach inst [dict get $::free $::spare_flop] {
-    lappend places [list $inst {*}[centre $inst]]
-  }
-  set sole {}
-  foreach point $::flop_points {
-    lassign $point x y
-    set near {}
-    foreach place $places {
-      lassign $place inst px py
-      if {hypot($x - $px, $y - $py) <= $::reach} {
-        lappend near $inst
-        if {[llength $near] > 1} {
-          break
-        }
-      }
-    }
-    if {[llength $near] == 1} {
-      dict set sole [lindex $near 0] 1
-    }
-  }
-  return $sole
-}
-
-# With DRS_ECO_STITCH set, the wire to the nearest scan flop counts twice, as the flop will be
-# stitched into a chain link there.
-set chain_points {}
-if {[info exists ::env(DRS_ECO_STITCH)]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match ${spare_prefix}* [$inst getName]]} {
-      lappend chain_points [centre $inst]
-    }
-  }
-  puts "eco: [llength $chain_points] scan flops for the stitch"
-}
-proc chain_wire {spot} {
-  set least 0.0
-  foreach point $::chain_points {
-    set d [distance $point $spot]
-    if {$least == 0.0 || $d < $least} {
-      set least $d
-    }
-  }
-  return [expr {2.0 * $least}]
-}
-
 set capture_of {}
 set d_spot {}
 foreach flop [concat $ordered $later] {
@@ -567,18 +504,7 @@ foreach flop [concat $ordered $later] {
   set targets [q_targets $q]
   set best ""
   set spots {}
-  # With DRS_ECO_WHOLE_CLUSTER set, a flop is taken only from a cluster that no step has used yet,
-  # so that its own gates and a repeater for its output can stand beside it.
-  set busy {}
-  if {[info exists ::env(DRS_ECO_WHOLE_CLUSTER)]} {
-    foreach name [dict keys $used_by] {
-      dict set busy [dict get $cluster_of $name] 1
-    }
-  }
   foreach inst [dict get $free $spare_flop] {
-    if {[dict exists $busy [dict get $cluster_of [$inst getName]]]} {
-      continue
-    }
     set spot [centre $inst]
     set capture [clock_arrival $inst]
     set launch [expr {$capture + $clock_to_q}]
@@ -622,24 +548,13 @@ foreach flop [concat $ordered $later] {
       }
       set wire [expr {$wire + [distance $spot $where]}]
     }
-    set wire [expr {$wire + [chain_wire $spot]}]
     lappend spots [list $inst $worse $late $q_late $wire]
   }
   # Of the spots that leave the margin on both sides, the one with the least wire to its inputs
   # and loads, since each long net takes repeaters; failing that, the one with the most to spare
-  set sole [expr {$reach eq "" ? {} : [sole_spare_flops]}]
   foreach spot $spots {
-    if {[lindex $spot 1] <= -$place_margin && ![dict exists $sole [lindex $spot 0]] \
-      && ($best eq "" || [lindex $spot 4] < [lindex $best 4])} {
+    if {[lindex $spot 1] <= -$place_margin && ($best eq "" || [lindex $spot 4] < [lindex $best 4])} {
       set best $spot
-    }
-  }
-  if {$best eq "" && [dict size $sole] > 0} {
-    puts "eco: every spot for $register that leaves the margin is the last spare flop in reach of a flop"
-    foreach spot $spots {
-      if {[lindex $spot 1] <= -$place_margin && ($best eq "" || [lindex $spot 4] < [lindex $best 4])} {
-        set best $spot
-      }
     }
   }
   foreach spot $spots {
@@ -657,7 +572,6 @@ foreach flop [concat $ordered $later] {
   dict set capture_of $q [clock_arrival $inst]
   connect [$inst findITerm Q] [net_named $q]
   dict set placed_at $q [centre $inst]
-  lappend flop_points [centre $inst]
   dict set d_spot $d [centre $inst]
   dict set used_by [$inst getName] "register $register"
   dict set flop_d [$inst getName] $d
@@ -1326,29 +1240,9 @@ proc copy_driver {net toward} {
     return ""
   }
   # the spare of that type on the way from the driver to the new loads, least out of the way
-  # With DRS_ECO_COPY_SLEW set, only a spare that keeps the slew of every net it loads within the
-  # target serves, failing which the one that loads them least.
   set spare ""
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      note_base_net [[$iterm getNet] getName]
-      lappend inputs [[$iterm getNet] getName]
-    }
-  }
   foreach candidate [dict get $::free $master] {
     set d [expr {[distance [centre $candidate] [centre $inst]] + [distance [centre $candidate] $toward]}]
-    if {[info exists ::env(DRS_ECO_COPY_SLEW)]} {
-      set worst 0.0
-      foreach input $inputs {
-        set worst [expr {max($worst, [predicted_slew $input [distance [centre $candidate] [centre $inst]] 1])}]
-      }
-      set span [expr {[dict exists $::drive_span $master] ? [dict get $::drive_span $master] : 220.0}]
-      set ratio [expr {max($worst / $::slew_target, [distance [centre $candidate] $toward] / $span)}]
-      if {$ratio > 1.0} {
-        set d [expr {1e6 * $ratio + $d}]
-      }
-    }
     if {$spare eq "" || $d < [lindex $spare 1]} {
       set spare [list $candidate $d]
     }
@@ -1372,12 +1266,6 @@ proc copy_driver {net toward} {
   dict set ::used_by [$spare getName] "repeater $short copy of [$inst getName] -> [$out getName]"
   incr ::repeaters
   puts "eco: [$net getName] is at its limit; [$spare getName] copies [$inst getName] for its new loads"
-  # The copy's inputs are new loads too, which the round has already passed by.
-  if {[info exists ::env(DRS_ECO_COPY_SLEW)]} {
-    foreach input $inputs {
-      buffer_net $input
-    }
-  }
   return $out
 }
 
