@@ -294,12 +294,14 @@ check-clocks: $(VIEW_FILES)
 
 own-checks: check-floorplan check-spares check-clocks scan-shift reset-x
 
-# whole sign-off of the base, then its own checks, then the same for revision B with its proofs and
-# XOR, then for D4 with its proof, and last the check that the base and revision B are release 1.0's
+# whole sign-off of the base, then its own checks and chain order, then the same for revision B with
+# its proofs and XOR, then for D4 with its proof, and last the check that the base is release 1.0's,
+# D4 release 1.1's, and revision B's backlog step release 1.0's revision B
 signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	@status=0; \
 	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) chain-order || status=1; \
 	$(MAKE) signoff-revb || status=1; \
 	$(MAKE) signoff-p4 || status=1; \
 	$(MAKE) release-hashes || status=1; \
