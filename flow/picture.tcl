@@ -9,9 +9,12 @@ foreach lef $sram_lefs {
 }
 read_def $out_dir/$stage.def
 
-save_image -width 2400 \
+# DRS_AREA (x0 y0 x1 y1 in um) draws a part of the block, named by DRS_PICTURE
+set area [expr {[info exists ::env(DRS_AREA)] ? [list -area $::env(DRS_AREA)] : {}}]
+set name [expr {[info exists ::env(DRS_PICTURE)] ? $::env(DRS_PICTURE) : $stage}]
+save_image -width 2400 {*}$area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} \
   -display_option {Misc/Instances/Names false} \
-  $report_dir/$stage.png
+  $report_dir/$name.png
