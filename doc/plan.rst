@@ -779,8 +779,22 @@ explicit edit list, and changes no other scan point of the block.
   it is a hand-off view (chain, position, instance, clock), as it is for the
   base and D4.
 
-The links taken, the chain lengths and the hold on each new link are given in
-revision B's chain report and in the record of its sign-off run.
+In the routed block (run r16) the three flops take these links. No link runs
+through a hold buffer, and none needs a delay gate.
+
+=======================  =====  ================================  ================================  ======  ========
+flop                     chain  A (its Q feeds F's SCD)           B (its SCD takes F's Q)           length  SCE net
+=======================  =====  ================================  ================================  ======  ========
+release transfer         0      ``u_heap.rel_flow_q[2]``          ``u_heap.rel_flow_q[5]``          834     net5329
+backlog flag             4      ``u_jitter.u_lfsr.state[14]``     ``u_jitter.u_lfsr.state[23]``     834     net8938
+reorder sample           5      ``u_delay.difference[7]``         ``u_delay.difference[2]``         835     net5572
+=======================  =====  ================================  ================================  ======  ========
+
+The other chains keep the base's lengths (833 flops on chain 2, 834 on chains
+1, 3 and 6, 116 on chain 7) and order. The release-transfer flop lies in the
+south channel beside L6, 281 um from the nearest chain flop, so its link adds
+571 um of wire and its SCE net is 280 um away. The other two links add 27 and
+70 um.
 
 Derivative D4
 -------------
