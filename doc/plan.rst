@@ -599,14 +599,14 @@ and the flop that remembers a release transfer. All three join clk_core scan
 chains in a third step (*Scan stitch*), so revision B is full scan like the
 base, and its chains' order and lengths are its own.
 
-The reorder and backlog steps choose their spare flops so that, after all three
-steps, every flop of the block lies within 150 um of a spare flop that is still
-unused. A spare flop that is the only unused one within 150 um of some flop is
-not taken while another serves as well. Each step also counts twice the wire
-from a candidate spare flop to the nearest scan flop, since the stitch runs a
-link there and back, and takes spare flops only from clusters that no step has
-used yet, so that the flop's own gates and a repeater for its output stand
-beside it.
+The target is that, after all three steps, every flop of the block lies within
+150 um of a spare flop that is still unused. Revision B misses it: the reorder
+and backlog steps take spare_100 and spare_098 as in release 1.0, which are the
+only spare flops within 150 um of ``u_delay.table_read_data[7]`` and ``[8]``
+and of ``u_jitter.u_lfsr.state[1]`` and ``[5]``, so ``state[5]`` is 160.0 um
+from the nearest unused one. Steps that left those two free were tried three
+times, and each broke the slew limit on the backlog flag's read logic (run
+r16). The figure stands on the pending list.
 
 Reorder
 ~~~~~~~
