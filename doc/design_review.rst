@@ -436,8 +436,8 @@ are the review's lesser points.
    * - S-6
      - low
      - The reach of the unused spare flops was only a note (release 1.0's revision B passed at 160.0 um).
-     - The spare check judges it for revision B, and the reorder and backlog steps keep it.
-     - revision B's spare check; release 1.0's revision B fails it
+     - The spare check judges it for revision B. Three attempts to keep it in the reorder and backlog steps broke slew on the backlog logic, so revision B keeps release 1.0's spare flops and the item is open at 160.0 um on the pending list.
+     - run r16; revision B's spare check (open up to the pending row, and the half-used map fails it)
    * - S-7
      - low
      - A base hold buffer on a cut link would be left driving nothing.
@@ -469,8 +469,8 @@ SR-7 was found in the same pass over the routed base.
    * - SR-1
      - high
      - Release 1.0 put the release-transfer flop in the south channel, 281 um from the nearest chain flop. Any link adds over 560 um of scan wire, beyond what a spare flop's Q drives, and loads a flop that drives ``rel_flow``.
-     - The reorder and backlog steps count twice the wire from a candidate spare flop to the nearest scan flop.
-     - the stitch log (links and added wire); revision B's sign-off
+     - The stitch ranks links by added wire and lets a flop's output tree exceed the drive span by 50 um where none stays within it. Counting the scan wire in the backlog step was tried and moved its logic past the slew limit (run r16). The link adds 571 um, and its slews are 0.637 ns at most.
+     - the stitch report; revision B's sign-off, electrical and slack
    * - SR-2
      - medium
      - "A two-input gate with both inputs on the link" includes nand2 and nor2, which invert the chain, and hold was asked at ff only.
