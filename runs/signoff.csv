@@ -42,8 +42,8 @@ drs_revb,exceptions,11
 drs_revb,hold_slack_ns,0.101424
 drs_revb,max_delays_ns,12
 drs_revb,period_ns,12.82
-drs_revb,power_mw,83.4322
-drs_revb,setup_slack_ns,0.404901
+drs_revb,power_mw,83.4336
+drs_revb,setup_slack_ns,0.404897
 drs_revb,synth_cells,18629
-drs_revb,timed_endpoints,29443
-drs_revb,wire_length_um,2.50123e+06
+drs_revb,timed_endpoints,29449
+drs_revb,wire_length_um,2.50195e+06
