@@ -32,6 +32,11 @@ r14    d0bd083 (all three)       signoff   +0.400,   0.000     +0.101,   0      
                                            +0.405,             +0.101,                     351,452
                                            +0.437              +0.080
 r15    5ce5aaf (all three)       release   as r14    0.000     as r14    0          0      as r14       r15_release
+r16    fc40ed0 to b83da0c        ECO       +0.290    0.000     +0.102    0          0      363,866      r16_revb_stitch
+       (revision B trials)
+r17    2e4df18 (all three)       signoff   +0.400,   0.000     +0.101,   0          0      363,866,     r17_signoff
+                                           +0.405,             +0.101,                     351,452
+                                           +0.437              +0.080
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -49,5 +54,8 @@ revisions: release 1.0. r13 lays out D4 for the first time: two layouts, the sec
 kept for its spare share, and a trial sign-off that fails only ``record`` for want of
 a recorded row. r14 rebuilds and signs off the base, revision B and D4 from a clean
 checkout: ``SIGNOFF PASS`` for each, and the base's and revision B's files are
-release 1.0's. r15 passes the release bars on the three configurations: release 1.1. Each record holds the excerpts of its
-reports and the layout picture.
+release 1.0's. r15 passes the release bars on the three configurations: release 1.1. r16 stitches
+revision B's three spare flops into the scan chains and tries three times to keep the spare
+reach, which broke slew each time (figures from the router's extraction, not a sign-off). r17
+rebuilds and signs off the base, the amended revision B and D4 from a clean checkout:
+``SIGNOFF PASS`` for each. Each record holds the excerpts of its reports and the layout picture.
