@@ -37,6 +37,7 @@ r16    fc40ed0 to b83da0c        ECO       +0.290    0.000     +0.102    0      
 r17    2e4df18 (all three)       signoff   +0.400,   0.000     +0.101,   0          0      363,866,     r17_signoff
                                            +0.405,             +0.101,                     351,452
                                            +0.437              +0.080
+r18    f55c224 (all three)       release   as r17    0.000     as r17    0          0      as r17       r18_release
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -58,4 +59,5 @@ release 1.0's. r15 passes the release bars on the three configurations: release 
 revision B's three spare flops into the scan chains and tries three times to keep the spare
 reach, which broke slew each time (figures from the router's extraction, not a sign-off). r17
 rebuilds and signs off the base, the amended revision B and D4 from a clean checkout:
-``SIGNOFF PASS`` for each. Each record holds the excerpts of its reports and the layout picture.
+``SIGNOFF PASS`` for each. r18 passes the release bars on the three configurations:
+release 1.2. Each record holds the excerpts of its reports and the layout picture.
