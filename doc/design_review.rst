@@ -449,7 +449,7 @@ are the review's lesser points.
      - Links are chosen by added wire and the flop's output tree first, and by chain balance only within 50 um of the shortest.
      - the stitch log and revision B's sign-off
 
-The amended specification was then reviewed on its own by one reviewer,
+The amended specification was then reviewed on its own, in one pass,
 hunting faults at mode changes (shift, capture, ``test_mode`` and reset during
 shift). The review found the new flops' capture behaviour sound: their D cones
 hold flops and ports only, they clock on every edge in every mode, and the

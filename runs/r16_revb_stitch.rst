@@ -103,7 +103,7 @@ which it left out::
     stitch check: PASS, the netlist differs from the backlog step's by the edit list alone
     revb stitch check: build/revb/stitch_bad_input/extra-cut.v fails, as it must
     revb stitch check: build/revb/stitch_bad_input/sce-on-test-mode.v fails, as it must
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)          (the SCE on a test_mode net)
+    Verdict: NOT-EQUIVALENT (exit 1)          (the proof of a netlist with an SCE on a test_mode net)
     PASS chain order: 8 chains, 5954 flops, same as build/revb/reports/chain_order_expected.txt
     PASS revb/final.def: equal, byte for byte            (the backlog step against release 1.0)
     FAIL scan chains: 3 scan flops on no chain, such as spare_010_sdfxtp   (release 1.0's revision B)
