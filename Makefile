@@ -201,7 +201,7 @@ $(VIEWS)/$(TOP)_spares.csv: $(OUT)/final.odb
 	@test -s $(OUT)/reports/10_spares.csv || { echo "views: no spare map from 10_eco"; exit 1; }
 	cp $(OUT)/reports/10_spares.csv $@
 
-views: $(VIEW_FILES) revb-views p4-views
+views: $(VIEW_FILES) revb-views p4-views f85-views
 
 # CI stops after the chains are stitched on the first global placement.
 ci-flow: $(OUT)/4_scan_stitch.def $(OUT)/4_scan_stitch.v
@@ -251,6 +251,10 @@ ci:
 	if $(MAKE) p4-src && signoff run signoff/drs_p4.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/drs_p4.ci -j $(SIGNOFF_JOBS); \
 		then passed=$$((passed + 1)); else failed="$$failed p4-bench"; fi; \
+	if $(MAKE) f85-src && signoff run signoff/drs_f85.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/drs_f85.ci -j $(SIGNOFF_JOBS); \
+		then passed=$$((passed + 1)); else failed="$$failed f85-bench"; fi; \
+	if $(MAKE) f85-place f85-check-floorplan; then passed=$$((passed + 1)); else failed="$$failed f85-place"; fi; \
 	if $(MAKE) ci-flow; then \
 		passed=$$((passed + 1)); \
 		for step in equiv early check-floorplan; do \
@@ -295,8 +299,9 @@ check-clocks: $(VIEW_FILES)
 own-checks: check-floorplan check-spares check-clocks scan-shift reset-x
 
 # whole sign-off of the base, then its own checks and chain order, then the same for revision B with
-# its proofs and XOR, then for D4 with its proof, and last the check that the base is release 1.0's,
-# D4 release 1.1's, and revision B's backlog step release 1.0's revision B
+# its proofs and XOR, then for D4 and F85 with their proofs, and last the check that the base is
+# release 1.0's, D4 release 1.1's, revision B release 1.2's and its backlog step release 1.0's
+# revision B, and F85 release 1.3's once that is recorded
 signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	@status=0; \
 	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -304,6 +309,7 @@ signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	$(MAKE) chain-order || status=1; \
 	$(MAKE) signoff-revb || status=1; \
 	$(MAKE) signoff-p4 || status=1; \
+	$(MAKE) signoff-f85 || status=1; \
 	$(MAKE) release-hashes || status=1; \
 	echo "signoff: $$([ $$status = 0 ] && echo "no run or check failed; each verdict is above, and an open item, if any, stands in signoff/pending" || echo "a run or check failed")"; \
 	exit $$status
@@ -314,21 +320,22 @@ signoff-revb: revb-route revb-gds revb-views
 	for step in revb-check revb-equiv revb-xor revb-own-checks; do $(MAKE) $$step || status=1; done; \
 	exit $$status
 
-# The release bars, on the three configurations. A release compares with runs/signoff.csv, so
+# The release bars, on the four configurations. A release compares with runs/signoff.csv, so
 # make signoff SIGNOFF_FLAGS=--record comes first, in a run of its own.
 release: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES) revb-route revb-gds revb-views \
-	p4-synth p4-route p4-gds p4-views
+	p4-synth p4-route p4-gds p4-views f85-synth f85-route f85-gds f85-views
 	@status=0; \
 	signoff run signoff/drs.toml --release --out $(BUILD)/signoff/drs.release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/drs_revb.toml --release --out $(BUILD)/signoff/drs_revb.release -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/drs_p4.toml -D build=$(BUILD) --release --out $(BUILD)/signoff/drs_p4.release -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/drs_f85.toml -D build=$(BUILD) --release --out $(BUILD)/signoff/drs_f85.release -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # revision B and the reports have makefiles of their own
 include $(sort $(wildcard mk/*.mk))
 
 clean:
-	rm -rf $(OUT) $(KIT) $(BUILD)/revb $(BUILD)/p4 $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs_revb.ci \
-		$(BUILD)/signoff/drs_p4.ci $(BUILD)/signoff/drs.early
+	rm -rf $(OUT) $(KIT) $(BUILD)/revb $(BUILD)/p4 $(BUILD)/f85 $(BUILD)/signoff/drs.ci $(BUILD)/signoff/drs_revb.ci \
+		$(BUILD)/signoff/drs_p4.ci $(BUILD)/signoff/drs_f85.ci $(BUILD)/signoff/drs.early
 
 FORCE:

@@ -1,10 +1,11 @@
 # Scan chain order of each configuration, walked on its routed netlist
 
-.PHONY: chain-order p4-chain-order revb-chain-order
+.PHONY: chain-order p4-chain-order revb-chain-order f85-chain-order
 
 # This file is read ahead of p4.mk and revb.mk, so their folders are set here too.
 P4 ?= $(BUILD)/p4
 REVB ?= $(BUILD)/revb
+F85 ?= $(BUILD)/f85
 
 CHAIN_ORDER := python3 scripts/chain_order.py
 CHAIN_ORDER_INPUTS := scripts/chain_order.py scripts/check_floorplan.py flow/settings.tcl
@@ -20,6 +21,9 @@ $(VIEWS)/$(TOP)_chain_order.csv: $(OUT)/final.v $(CHAIN_ORDER_INPUTS) | $(CHAIN_
 
 $(P4)/views/$(TOP)_chain_order.csv: $(P4)/final.v $(CHAIN_ORDER_INPUTS) | $(CHAIN_ORDER_KIT)
 	$(CHAIN_ORDER) $< --compare $(P4)/reports/4_scan_order.txt --view $@
+
+$(F85)/views/$(TOP)_chain_order.csv: $(F85)/final.v $(CHAIN_ORDER_INPUTS) | $(CHAIN_ORDER_KIT)
+	$(CHAIN_ORDER) $< --compare $(F85)/reports/4_scan_order.txt --view $@
 
 # revision B
 # Its chains differ from the base's by the spare flops of the scan stitch step, so the report and
@@ -56,3 +60,5 @@ chain-order: $(VIEWS)/$(TOP)_chain_order.csv $(CHAIN_BAD)/final_cut_chain3.v
 p4-chain-order: $(P4)/views/$(TOP)_chain_order.csv
 
 revb-chain-order: $(REVB)/views/$(TOP)_chain_order.csv $(REVB)/reports/chains.rpt $(REVB)/reports/chain_order.txt
+
+f85-chain-order: $(F85)/views/$(TOP)_chain_order.csv

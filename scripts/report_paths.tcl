@@ -10,12 +10,28 @@ if {![dict exists $corner_role $corner] || ![dict exists $mode_sdc $mode]} {
   error "paths: no session for corner $corner in mode $mode"
 }
 
+# A placed stage (DRS_PLACED, such as 6_detail_place) is timed on the flow's own wire estimates
+# with ideal clocks, from the flow tree that the session runs in, and has no sign-off figures to
+# compare with. The routed block is timed on the sign-off's parasitics.
+set placed [expr {[info exists ::env(DRS_PLACED)] && $::env(DRS_PLACED) ne ""}]
+# The stricter reading of an output budget (DRS_READING strict) captures at the reference pin's
+# early arrival for setup and credits the tree it shares with the launching register, as the
+# router's timer does; the sign-off's reading (the default) takes the late arrival and no credit.
+# DRS_CLASSES, a glob, limits a session to the classes whose names match it.
+set strict [expr {[info exists ::env(DRS_READING)] && $::env(DRS_READING) eq "strict"}]
+if {[info exists ::env(DRS_READING)] && $::env(DRS_READING) ni {strict signoff}} {
+  error "paths: DRS_READING $::env(DRS_READING) is neither strict nor signoff"
+}
+set class_glob [expr {[info exists ::env(DRS_CLASSES)] && $::env(DRS_CLASSES) ne "" ? $::env(DRS_CLASSES) : "*"}]
+# From the clock tree stage (7_cts) on, a stage's clocks are propagated through its tree.
+set ideal [expr {$placed && [scan $::env(DRS_PLACED) %d] < 7}]
 set spef $signoff_dir/parasitics/$corner.spef
 set figures_file $signoff_dir/report.json
 set spare_map $out_dir/views/${top_module}_spares.csv
-foreach file [list $out_dir/final.odb $spef $figures_file] {
+set inputs [expr {$placed ? [list $out_dir/$::env(DRS_PLACED).odb flow/settings.tcl] : [list $out_dir/final.odb $spef $figures_file]}]
+foreach file $inputs {
   if {![file exists $file]} {
-    error "paths: $file is missing; run the sign-off first"
+    error "paths: $file is missing; run the [expr {$placed ? {stage} : {sign-off}}] first"
   }
 }
 
@@ -23,17 +39,24 @@ foreach file [list $out_dir/final.odb $spef $figures_file] {
 set extra [expr {[info exists ::env(DRS_EXTRA_CLASS)] && $::env(DRS_EXTRA_CLASS) ne ""}]
 set report_dir $out_dir/reports
 file mkdir $report_dir
-set report $report_dir/paths_${mode}_$corner[expr {$extra ? {_bad_input} : {}}].txt
+set report $report_dir/paths_[expr {$placed ? "$::env(DRS_PLACED)_" : ""}]${mode}_$corner[expr {$strict ? {_strict} : {}}][expr {$extra ? {_bad_input} : {}}].txt
 
 # libraries as the sign-off reads them
 # The SRAMs come from the kit's own typical views, read at every corner.
-set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
-read_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach master $::env(DRS_SRAMS) {
-  read_liberty $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
+# A placed stage reads the flow's settings for this one corner (DRS_CORNER), its libraries and wire RC.
+if {$placed} {
+  source flow/settings.tcl
+  read_db $out_dir/$::env(DRS_PLACED).odb
+  set_corner_rc
 }
-
-read_db $out_dir/final.odb
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+if {!$placed} {
+  read_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  foreach master $::env(DRS_SRAMS) {
+    read_liberty $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
+  }
+  read_db $out_dir/final.odb
+}
 if {[info exists ::env(DRS_TIMER_HOOK)] && $::env(DRS_TIMER_HOOK) ne ""} {
   source $::env(DRS_TIMER_HOOK)
 }
@@ -41,8 +64,12 @@ if {[info exists ::env(DRS_TIMER_HOOK)] && $::env(DRS_TIMER_HOOK) ne ""} {
 # constraints as the sign-off reads them
 # Its timer reads the SPEF before and again after the SDC, since loads set later are timed
 # wrongly until it is read again, and sees these variables.
-read_spef $spef
-set ::clock_tree_built 1
+if {!$placed} {
+  read_spef $spef
+}
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get $corner_role $corner] SIGNOFF_MODE $mode] {
   set ::$name $value
   set ::env($name) $value
@@ -61,18 +88,24 @@ source [dict get $mode_sdc $mode]
 rename set_output_delay {}
 rename sdc_set_output_delay set_output_delay
 
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-read_spef $spef
+if {$placed} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
 # Each output delay with a reference pin is set again against the clock's edge, less the pin's
 # clock arrival on the path's own side (late for setup, early for hold). The sign-off's timer
 # reads it so, with no reconvergence credit. The router's timer takes the other side and credits
 # the shared tree, which made output ports up to 0.38 ns tighter than the sign-off at ss.
 set reference_latency [dict create]
-foreach call $referenced_outputs {
+foreach call [expr {$strict ? {} : $referenced_outputs}] {
   set ports [lindex $call end]
   set delay [lindex $call end-1]
   set options [lrange $call 0 end-2]
@@ -110,9 +143,16 @@ set failed 0
 
 # worst slack against the sign-off's figures
 set tolerance 0.003
-set json [read [set figures [open $figures_file]]]
-close $figures
-foreach {side figure} {max setup min hold} {
+if {$strict} {
+  say "stricter reading of the output budgets: capture at the reference pin's early arrival, with the shared tree credited"
+}
+if {$placed} {
+  say "placed stage $::env(DRS_PLACED): [expr {$ideal ? {ideal} : {propagated}}] clocks and estimated wires, no sign-off figures to compare"
+} else {
+  set json [read [set figures [open $figures_file]]]
+  close $figures
+}
+foreach {side figure} [expr {$placed || $strict ? {} : {max setup min hold}}] {
   if {![regexp "\"${figure}_slack_${mode}_${corner}_ns\":\\s*(\[-0-9.eE+\]+)" $json -> signoff_slack]} {
     error "paths: $figures_file gives no $figure slack for $mode at $corner"
   }
@@ -136,10 +176,11 @@ set sram [dict create \
   L6 u_heap.u_l6.u_macro L7 u_heap.u_l7.u_macro L8 u_heap.u_l8.u_macro L9 u_heap.u_l9.u_macro]
 
 # D4 (DRS_CONFIG p4) has no CDF1, and its reorder bit is in the RTL, so it has classes of its
-# own for that bit and none of the base's respin touch points.
+# own for that bit and none of the base's respin touch points. F85 (f85) has every macro and the
+# reorder bit in the RTL.
 set config [expr {[info exists ::env(DRS_CONFIG)] ? $::env(DRS_CONFIG) : "base"}]
-if {$config ni {base p4}} {
-  error "paths: DRS_CONFIG $config is neither base nor p4"
+if {$config ni {base p4 f85}} {
+  error "paths: DRS_CONFIG $config is none of base, p4 and f85"
 }
 if {$config eq "p4"} {
   set sram [dict remove $sram CDF1]
@@ -190,7 +231,7 @@ foreach state {FS0 FS1} {
 class "forward compare" {func shift} {max min} {} {data u_jitter.forward$*}
 class "forward select" {func shift} {max min} {cells u_jitter.forward$*} flops
 class "clamp select" {func shift} {max min} {cells u_jitter.order_clamp$*} {}
-if {$config eq "p4"} {
+if {$config in {p4 f85}} {
   class "profile reorder bits to sample" {func shift} {max min} {cells u_regs.g_profile*word\[20\]$*} {data u_jitter.reorder$*}
   class "reorder bit to clamp select" {func shift} {max min} {cells u_jitter.reorder$*} {}
 }
@@ -268,6 +309,10 @@ proc launch_latency {path_end side} {
   set edge [expr {$mark eq "^" ? "rise" : "fall"}]
   set waveform [[lindex [get_clocks $clock] 0] waveform]
   set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+  # Ideal clocks, on a placed stage, arrive at their edge.
+  if {$::ideal} {
+    return [list $edge_time 0.0]
+  }
   set start [get_property $path_end startpoint]
   if {[$start is_top_level_port]} {
     set clock_pin [dict get $::references $clock]
@@ -355,6 +400,9 @@ say ""
 say [format "%-4s %-30s %-5s %8s %7s %7s %7s %7s %7s  %s" "" class check slack cells wires skew sram port "start -> end"]
 set rows {}
 foreach entry $classes {
+  if {![string match $class_glob [lindex $entry 0]]} {
+    continue
+  }
   lassign $entry name modes checks from to through
   if {$mode ni $modes} {
     continue
@@ -404,7 +452,7 @@ foreach side $sides {
 }
 
 # Respin touch points and SRAM read margin, at the slow corner in mode func
-if {$mode eq "func" && [dict get $corner_role $corner] eq "slow"} {
+if {$mode eq "func" && [dict get $corner_role $corner] eq "slow" && $class_glob eq "*"} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
 
   proc centre {name} {

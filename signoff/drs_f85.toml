@@ -1,0 +1,62 @@
+include = "signoff/drs_f85.limits.toml"
+design = "$build/f85/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/f85/synth.v"
+def = "$build/f85/final.def"
+gds = "$build/f85/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/f85/drs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/f85/drs_shift.sdc"]
+
+# SRAMs, with run-time copies of their LEFs that give each input pin a gate area for the antenna rule
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The kit's SRAM view limits the address and mask pins to 0.04 ns, which no cell meets at ss. They are held to the SDC's limit of 0.75 ns instead, and a buffer drives each pin from beside it."
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bridge.request", "u_ring.u_bridge.acknowledge"]
+reason = "the register bridge's four-phase handshake, each level through a drs_sync on the far side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.held_write", "u_ring.u_bridge.held_address", "u_ring.u_bridge.held_data", "u_ring.u_bridge.answer_data", "u_ring.u_bridge.answer_error"]
+reason = "words that the bridge holds while its request or acknowledge is high, copied on the synchronized level"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched into eight chains after global placement. The RTL ties scan_out low."
+
+[power]
+mode = "func"
+workload = "test=workload"
