@@ -899,3 +899,173 @@ base's flow, which the stages run from. Nothing that D4 adds lies where the
 base's or revision B's layout builds look for inputs, so their databases and
 GDS stay those of release 1.0. The testbench and model that the base and
 revision B share with D4 do change, and their benches run again in CI.
+
+Speed grade F85
+---------------
+
+F85 is the block for the emulator's faster grade, which runs clk_core at
+85 MHz (11.76 ns). It is a new full-mask design with revision B's function,
+built as D4 builds it (the frozen RTL with both revision B patches), with
+``PROFILES`` = 8, all eight macros and the base's outline. One descriptor and
+one pop every four cycles give 21.25 Mpps. The base, revision B and D4 do not
+change.
+
+Function and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is revision B's, cycle for cycle. The reorder sample, the backlog
+flag and the release-transfer flop come from synthesis and are ordinary scan
+flops, as in D4. F85's sources are a copy of the base's RTL, testbench and
+model with revision B's patches applied. No RTL patch of F85's own is applied,
+because the first placement met the timing target without one (below).
+``f85/design.patch`` changes only the clock figures and the constraint names in
+the design description, so F85 runs revision B's bench runs and vector files
+unchanged at 11.76 ns.
+
+F85's constraints are in ``flow/f85/``. They are the base's with these
+changes:
+
+=================================  ==============  ==============
+item                               base            F85
+=================================  ==============  ==============
+clk_core period, func              12.82 ns        11.76 ns
+clk_ring period, func              50 ns           50 ns
+both clocks, shift                 50 ns           50 ns
+scan port delays, func             6.41 ns         5.88 ns
+crossing and reset input bound     12.0 ns         11.0 ns
+port budgets, func                 5.1, 5.8, 25    the same (ns)
+port register window (flow)        0.385 ns        0.353 ns
+=================================  ==============  ==============
+
+The port budgets stay in nanoseconds. The parser's and the buffer manager's
+delays are their own logic and wire, which a faster clock does not shorten, so
+the block takes the whole 1.06 ns. The scan ports keep half the period. The
+flow holds the port registers to 3% of the period of the mean arrival, which is
+tighter than the 500 ps target.
+
+Paths at the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan expected every full-cycle class to lose the whole 1.06 ns from run
+r06: levels 0, 3 and 4 at +0.1 to -0.7 ns, the FS write enables near -0.5 ns,
+the parser and head inputs near -0.6 ns, and L7 read to the level 6 stage at
+about -0.02 ns. We placed revision B's RTL with F85's settings at 11.76 ns
+and read the worst path of every class at ss_100C_1v60 in mode func, with scan
+flops, clock gates, OCV and 0.4 ns of uncertainty (``make f85-paths-placed``,
+run r19). The table gives the classes under +1.2 ns after the clock tree, with
+the slack of the same placement with ideal clocks beside it. The tree stage is
+the one that shows the gates' early clocks and the skew, so it is the one the
+target is judged on.
+
+================================  ==========  ==========  =====================
+class                             placed,     placed,     cells on the path
+                                  ideal (ns)  tree (ns)   (ns)
+================================  ==========  ==========  =====================
+head_* in                         +0.936      +0.335      4.49
+L6 read to level 5 stage          +0.559      +0.466      3.63 after the read
+L9 read to level 8 stage          +0.632      +0.521      3.87 after the read
+L7 read to level 6 stage          +0.716      +0.527      3.66 after the read
+L8 read to level 7 stage          +0.754      +0.536      3.61 after the read
+L7 address                        +1.023      +0.642      3.95 after the read
+L9 address                        +0.959      +0.700      3.89 after the read
+L8 address                        +1.064      +0.723      4.14 after the read
+FS1 write                         +1.110      +0.903      9.87
+level 0 compare, select           +1.156      +0.942      9.56
+level 4 compare, select           +1.404      +1.073      9.25
+level 5 compare, select           +1.623      +1.096      9.22
+tag_* in                          +1.470      +1.156      3.31
+FS0 write                         +1.035      +1.163      9.74
+================================  ==========  ==========  =====================
+
+Every class met at the first placement, with +0.335 ns at worst, so placed
+timing was already better than the target of about 5% of the period (0.59 ns)
+short. The flow's setup repair works against the period it is given, and at
+11.76 ns it sized the long paths further than at 12.82 ns. Level 4's compare
+and select has 9.25 ns of cells here against 10.9 ns in run r06, and the cell
+area grew by only 1.4%. The head input's worst path ends at the D pin of the
+input register, not at its clock gate's enable, which has more slack.
+
+So F85 carries no RTL fix. The three rules that any fix would have had to keep
+(*boryeong-drs design review*, F-1 to F-3) still hold, as F85's RTL is revision
+B's. If a later change to F85 needs a fix, the plan's candidates stand in this
+order: the heap's registered address match computed for both children and
+picked by the choice bit, an FS write enable from a registered ``now - 2^17``,
+the flow-0 test moved behind the ingress register, and the head input register
+taken off its clock gate.
+
+Floorplan and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The die is the base's, 4,343.32 x 1,215.84 um, so F85 takes the same slot on
+the chip. F85's settings fix it (``die_size``), and stage 1 derives the
+utilization instead of the width. F85's first synthesis gives 235,100 um2 of
+cells (19,367 cells), 273,400 um2 at the scan flops' size and 281,600 um2 with
+3% of spares, and the eight macros take 1,994,800 um2. On the fixed core of
+4,323.08 x 1,194.08 um that is 45.05% starting utilization, which F85's
+floorplan check holds with the base's tolerance of 2 points. The placed block
+reads 45.70%. A copy of the placed DEF without its rows above 1,080 um has a
+core about a tenth lower, and fails the check at 50.92%.
+
+The macro rows, pins, power grid, spare grid and scan chains are the base's.
+The one change is in the south channels. The first routing attempt overflowed
+one gcell on met1 by one track, at L8's upper west corner, where the channel
+between L7 and L8 meets the band. The channel was filled with repair buffers
+up to its mouth, and the clock nets of the level 5 nodes, the L8 pin nets and
+the channel's own wires all turned there. F85 keeps the south channels free of
+logic over their whole height in global placement (the base keeps the outer
+half free). After that no gcell overflowed, and the placed worst setup with the
+tree went from +0.312 to +0.400 ns.
+
+The routed block keeps the same order of classes. At sign-off (run r19) the
+tightest are:
+
+================================  ==========  ==========
+class                             first       signed off
+                                  placement,  (ns)
+                                  tree (ns)
+================================  ==========  ==========
+level 4 compare, select           +1.073      +0.503
+L7 read to level 6 stage          +0.527      +0.538
+head_* in                         +0.335      +0.545
+desc_* in                         +1.368      +0.573
+L8 read to level 7 stage          +0.536      +0.578
+L9 read to level 8 stage          +0.521      +0.600
+L6 read to level 5 stage          +0.466      +0.623
+FS1 write                         +0.903      +0.642
+================================  ==========  ==========
+
+Hold is +0.092 ns at ff, on a hold-buffered path inside the jitter unit's
+input (``u_ingress.arrival[15]`` to ``u_jitter.arrival_held[15]``).
+
+=====================  ==========  =====================================
+item                   F85         note
+=====================  ==========  =====================================
+die                    4,343.3 x   the base's
+                       1,215.8 um
+utilization            45.05%      from the first synthesis, 45.70% placed
+cells, routed          29,302      369,100 um2
+spare clusters         171         3.01% of the final cell area
+spare reach            141.7 um    limit 150 um
+scan                   8 chains    5,954 flops, 834 on each clk_core chain,
+                                   116 on clk_ring
+=====================  ==========  =====================================
+
+Memories
+~~~~~~~~
+
+As an estimate on the typical-only SRAM view with the 10% derate, F85's reads
+tolerate a view clock-to-output at ss of 0.88 ns (L7), 0.93 ns (L8), 0.95 ns
+(L6), 0.98 ns (L9), 1.61 ns (FS1), 2.08 ns (FS0), 2.95 ns (CDF1) and 3.16 ns
+(CDF0) (run r19, ``make report-paths-f85``). The typical views give 0.34 to
+0.53 ns and the older 32x256 macro's slow view 0.49 to 0.65 ns. Only that
+macro's 100 C view (5.9 to 7.8 ns) would miss, on every read, as for the base.
+The heap's SRAM stages are the tightest, since their read and the next
+macro's address share half a cycle.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Nothing of F85 is on the pending list. Slacks at the SRAM pins rest on the
+typical-only view with a derate, so they are estimates. The bench gives
+21.259 Mpps against the 21.25 floor, because the workload runs at exactly
+four cycles a descriptor, so that figure has no margin to lose.
