@@ -501,3 +501,166 @@ SR-7 was found in the same pass over the routed base.
      - Some base links run through buffers that also drive functional loads. Moving such a buffer to the new flop's Q would carry function onto it.
      - A link is taken only if its buffers drive nothing else.
      - the stitch step's rule; the proof
+
+Speed grade F85
+---------------
+
+The plan for F85 was reviewed for operation, limits, mode changes and budgets
+before any RTL change. F-1 to F-3 and the lesser points below come from that
+review. The first placement then met every class, so no RTL patch was made,
+and each rule below stands for any later fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - item
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F-1
+     - high
+     - A port register on the head link makes ``rel_valid`` rise up to five cycles after a head transfer (``test=reorder``, "more than 4"). A skid on the release link lets a second due head be popped while the first waits for ``rel_ready``, so ``test=backlog`` finds the flag clear and the release latency reaches 5.
+     - No register or skid on the head and release links. A head path that needs time comes from taking the input register's enable off its clock gate. None was needed: the head input signs off at +0.545 ns and the gate's enable at +0.820 ns.
+     - ``test=reorder``, ``test=reorder_stall`` and ``test=backlog`` at 11.76 ns (pass); head_* in and rel_* in classes (run r20)
+   * - F-2
+     - high
+     - A flow-state sweep moved a cycle earlier reads in phase 3 against the packet's write to the same row and writes ``now - 2^17`` over the packet's new last release time, so the flow's next packet escapes the order clamp.
+     - The sweep keeps its read in phase 0 and its write in phase 2. A write-enable fix stays inside phase 2. None was needed: FS0 and FS1 write sign off at +1.225 and +0.642 ns.
+     - the testbench model's check of every tagged release time against the order clamp and a last release time that the sweep may have raised, and the CNT_ORDER_CLAMP count, in every run at 11.76 ns (pass); FS0 and FS1 write classes (run r20)
+   * - F-3
+     - high
+     - A heap level whose compare and select take two cycles lets the pop two cycles behind read children that the pop ahead has not yet written, so entries are lost. Keeping it correct would halve the rate to 10.6 Mpps.
+     - Every level keeps compare, select and write-back in one cycle, and a fix shortens paths inside the cycle. None was needed: levels 0 to 5 sign off at +0.503 ns (level 4) and above, and the SRAM stages at +0.538 ns (L7 read) and above.
+     - ``test=heap`` and ``test=workload`` (21.259 Mpps) at 11.76 ns (pass); levels 0 to 5 and L6 to L9 classes (runs r19 and r20)
+   * - F-4
+     - low
+     - L7 read to the level 6 stage was expected at about -0.02 ns, below what the typical SRAM view gives.
+     - F-3's fix would serve it. Measured, it met: +0.527 ns at the first placement and +0.538 ns at sign-off, tolerating a view clock-to-output of 0.88 ns.
+     - L7 read class and the SRAM read margin (``make report-paths-f85``)
+   * - F-5
+     - low
+     - The tagged outputs' before-slack at 78 MHz came from the path report before its output fix.
+     - Their before-slack is F85's own first placement: tag_* out +1.266 ns with the tree, and +0.866 ns at sign-off under the sign-off's reading.
+     - tag_* out class (runs r19 and r20); ``make report-outputs`` for the stricter reading
+   * - F-6
+     - low
+     - A die derived from 45% utilization would move F85 out of the base's slot, and a check that follows the die cannot fail on a wrong outline.
+     - The settings fix the die at the base's 4,343.32 x 1,215.84 um, and the floorplan check holds the utilization that this die gives the first synthesis (45.05% +- 2 points).
+     - F85's floorplan check; a DEF with a core a tenth lower fails it at 50.92%
+   * - F-7
+     - low
+     - F85's constraints in ``constraints/`` would enter the base's stage stamps and rebuild the base.
+     - F85's constraints, settings and flow patch stand in ``flow/f85/`` and reach the stages through a copy of the flow.
+     - ``make release-hashes`` (base, revision B and D4 as released)
+   * - F-8
+     - low
+     - A skid at the parser port would let ``desc_ready`` stay high in two cycles of a slot.
+     - No skid. The flow-0 test would move behind the ingress register if the parser input needed time. It signs off at +0.573 ns.
+     - desc_* in class (run r20); ``test=backpressure``
+   * - F-9
+     - low
+     - An extra bench written for F85 would not count at a release.
+     - F85 runs the locked bench. Coverage and mutants are drawn on F85's RTL and met by it. The two surviving mutants are the base's.
+     - the sign-off's coverage and mutants (lines 100%, mutants 96.7%)
+   * - F-10
+     - low
+     - A new port register needs hold repair at ff, and useful skew adds to it.
+     - No port register was added and no useful skew was used. Hold signs off at +0.092 ns at ff.
+     - the sign-off's slack at ff
+   * - F-11
+     - low
+     - A fourth configuration could push CI past its limit.
+     - CI runs F85's lock, design, bench, coverage and mutants and its flow through placement with the floorplan check. Its time from a clean clone is in run record r20.
+     - ``make ci``
+
+The specification's section on F85 was then reviewed against the
+requirements, the plan and F85's limits by someone who had not written it,
+with the data of run r19 at hand. The findings below were taken into the
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 45 40
+
+   * - item
+     - severity
+     - finding
+     - taken in
+   * - SF-1
+     - high
+     - The section cited a sign-off whose only run ended in ``SIGNOFF FAIL`` for want of a recorded row, and a record not yet written.
+     - The figures cite run r20, the clean-checkout sign-off with ``--record``. Run r19's trial sign-off is recorded as failing only ``record``.
+   * - SF-2
+     - high
+     - "The routed block keeps the same order of classes" was false. Level 4 and the parser input lost 0.57 and 0.80 ns between placement and sign-off.
+     - The table gives both figures and what moved.
+   * - SF-3
+     - medium
+     - The 5% target had no stated source or meaning.
+     - Stated as the rule for when RTL fixes stop.
+   * - SF-4
+     - medium
+     - Level 4's cells compared a placed estimate with a routed figure, and synthesis's share was left out.
+     - Routed against routed (9.64 against 10.89 ns), and synthesis at 11.76 ns named.
+   * - SF-5
+     - medium
+     - +0.312 and +0.400 ns came from no table shown.
+     - Named as the tree stage's own figure under the flow's constraints. Run r19 has the overflow lines.
+   * - SF-6
+     - medium
+     - The first placement table is from a layout that the settings no longer build, and the command given makes only the ideal column.
+     - Both said, with the command for each column.
+   * - SF-7
+     - medium
+     - F-1 to F-3's bench runs were not named, and levels 1 to 3 were missing.
+     - The table above names the runs. Levels 1 to 3 are in the section.
+   * - SF-8
+     - medium
+     - The citation of F-1 to F-3 pointed at no entry in this document.
+     - This section.
+   * - SF-9
+     - medium
+     - Proofs, coverage, mutants and the two survivors were not stated.
+     - A verification subsection lists them.
+   * - SF-10
+     - medium
+     - No clock insertion, power or views for integrators.
+     - *boryeong-drs interface*, Speed grade F85.
+   * - SF-11
+     - medium
+     - "The scan chains are the base's" is wrong: F85 stitches its own 5,954 flops and has 171 clusters.
+     - Reworded, with the chain order as a hand-off view.
+   * - SF-12
+     - medium
+     - No run showed the other configurations unchanged, nor CI's time.
+     - Runs r20 and r21 (release hashes, CI time).
+   * - SF-13
+     - low
+     - Several targets had no measured figure.
+     - A table of targets against figures.
+   * - SF-14
+     - low
+     - The utilization sum left out the tap share.
+     - Written out.
+   * - SF-15
+     - low
+     - The read margins read as ss values, and L7's gain against the plan was not explained.
+     - Reworded, with L7's cells against run r06.
+   * - SF-16
+     - low
+     - The worst hold path was described as inside the jitter unit.
+     - Ingress to jitter unit, in no class.
+   * - SF-17
+     - low
+     - The router's extraction after the ECO reads one pin 0.04 ns over the slew limit where the sign-off passes.
+     - Stated, with the sign-off's figure standing.
+   * - SF-18
+     - low
+     - The tagged outputs and the head clock gate's enable had no figures.
+     - Both given.
+   * - SF-19
+     - low
+     - A comment in F85's flow constraints still gave the 12 ns crossing bound.
+     - Corrected to 11 ns.

@@ -429,3 +429,60 @@ As an estimate on the typical-only SRAM view, D4's reads tolerate a view
 clock-to-output of 0.83 ns (L6) to 4.19 ns (CDF0) at ss (run r13, ``make
 report-paths-p4``). As for the base, only the older 32x256 macro's 100 C view
 would miss.
+
+Speed grade F85
+~~~~~~~~~~~~~~~
+
+F85 is the block closed at 85 MHz (11.76 ns) for the emulator's faster grade
+(*boryeong-drs specification*, Speed grade F85). It is revision B's function
+with ``PROFILES`` = 8 and all eight macros, and its registers, ring frames and
+link behaviour are revision B's. The three flops of ``reorder`` and
+``backlog`` are ordinary scan flops, as in D4, so its chains are its own:
+eight chains, seven of clk_core with 834 flops each and one of clk_ring with
+116, over 5,954 flops.
+
+=============================  ==========================  ==========================
+item                           base                        F85
+=============================  ==========================  ==========================
+clk_core period                12.82 ns (78 MHz)           11.76 ns (85 MHz)
+throughput, workload           19.5 Mpps                   21.25 Mpps
+port budgets                   5.1, 5.8 and 25 ns          the same
+scan port delays, func         6.41 ns                     5.88 ns
+crossing bound                 12.0 ns                     11.0 ns
+die (um)                       4,343.3 x 1,215.8           the same
+pins                           as listed in the base       the same, but the west
+                                                           edge's scan and test pins
+                                                           sit 2.0 to 12.2 um higher
+power (workload)               83.4 mW (62.8 mW macros)    88.0 mW (65.5 mW macros)
+static IR drop                 0.05%                       0.05%
+=============================  ==========================  ==========================
+
+The neighbours' budgets stay in nanoseconds, so the parser and the buffer
+manager see the same input and output windows as on the base. Only the cycle
+around them is 1.06 ns shorter. ``make views`` writes F85's hand-off views
+under ``build/f85/views`` with the base's names and per-corner sessions (GDS,
+LEF abstract, routed netlist, spare map, chain order, SPEF and Liberty at each
+corner, SDC of each mode). The routed database is ``build/f85/final.odb``.
+
+The clock figures of F85's routed block (run r19), read as for the base:
+
+========  =============  =====  =====  =====  =====  ================
+clock     corner         min    mean   max    skew   SRAM clock pins
+                         (ns)   (ns)   (ns)   (ns)   from the mean (ns)
+========  =============  =====  =====  =====  =====  ================
+clk_core  ss_100C_1v60   4.110  4.315  4.479  0.370  -0.133 to +0.052
+clk_core  tt_025C_1v80   2.266  2.376  2.483  0.217  -0.087 to +0.036
+clk_core  ff_n40C_1v95   1.503  1.572  1.643  0.140  -0.063 to +0.015
+clk_ring  ss_100C_1v60   1.665  1.706  1.742  0.077
+clk_ring  tt_025C_1v80   0.888  0.928  0.959  0.070
+clk_ring  ff_n40C_1v95   0.588  0.619  0.642  0.054
+========  =============  =====  =====  =====  =====  ================
+
+clk_core reaches 6,009 flops and clk_ring 116, and both modes give the same
+trees. The chip's tree must reach F85's clock pins earlier than its own
+registers by F85's insertion.
+
+As an estimate on the typical-only SRAM view, F85's reads tolerate a view
+clock-to-output of 0.88 ns (L7) to 3.16 ns (CDF0) at ss (run r19, ``make
+report-paths-f85``). As for the base, only the older 32x256 macro's 100 C view
+would miss.

@@ -908,7 +908,8 @@ F85 is the block for the emulator's faster grade, which runs clk_core at
 built as D4 builds it (the frozen RTL with both revision B patches), with
 ``PROFILES`` = 8, all eight macros and the base's outline. One descriptor and
 one pop every four cycles give 21.25 Mpps. The base, revision B and D4 do not
-change.
+change, and ``make release-hashes`` holds their final DEFs and GDS to releases
+1.0, 1.2 and 1.1.
 
 Function and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,10 +918,10 @@ The function is revision B's, cycle for cycle. The reorder sample, the backlog
 flag and the release-transfer flop come from synthesis and are ordinary scan
 flops, as in D4. F85's sources are a copy of the base's RTL, testbench and
 model with revision B's patches applied. No RTL patch of F85's own is applied,
-because the first placement met the timing target without one (below).
-``f85/design.patch`` changes only the clock figures and the constraint names in
-the design description, so F85 runs revision B's bench runs and vector files
-unchanged at 11.76 ns.
+because the first placement met every class (below). ``f85/design.patch``
+changes only the clock figures and the constraint names in the design
+description, so F85 runs revision B's bench runs and vector files unchanged at
+11.76 ns.
 
 F85's constraints are in ``flow/f85/``. They are the base's with these
 changes:
@@ -941,7 +942,8 @@ The port budgets stay in nanoseconds. The parser's and the buffer manager's
 delays are their own logic and wire, which a faster clock does not shorten, so
 the block takes the whole 1.06 ns. The scan ports keep half the period. The
 flow holds the port registers to 3% of the period of the mean arrival, which is
-tighter than the 500 ps target.
+tighter than the 500 ps target. Synthesis reads F85's functional constraints,
+so it already maps for 11.76 ns.
 
 Paths at the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -949,18 +951,24 @@ Paths at the first placement
 The plan expected every full-cycle class to lose the whole 1.06 ns from run
 r06: levels 0, 3 and 4 at +0.1 to -0.7 ns, the FS write enables near -0.5 ns,
 the parser and head inputs near -0.6 ns, and L7 read to the level 6 stage at
-about -0.02 ns. We placed revision B's RTL with F85's settings at 11.76 ns
-and read the worst path of every class at ss_100C_1v60 in mode func, with scan
-flops, clock gates, OCV and 0.4 ns of uncertainty (``make f85-paths-placed``,
-run r19). The table gives the classes under +1.2 ns after the clock tree, with
-the slack of the same placement with ideal clocks beside it. The tree stage is
-the one that shows the gates' early clocks and the skew, so it is the one the
-target is judged on.
+about -0.02 ns. Our rule was to fix long paths in the RTL while placed timing
+at ss stayed more than about 5% of the period (0.59 ns) short, and only then
+move on to the floorplan and physical work.
 
-================================  ==========  ==========  =====================
-class                             placed,     placed,     cells on the path
-                                  ideal (ns)  tree (ns)   (ns)
-================================  ==========  ==========  =====================
+We placed revision B's RTL with F85's settings at 11.76 ns and read the worst
+path of every class at ss_100C_1v60 in mode func, with scan flops, clock
+gates, OCV and 0.4 ns of uncertainty (run r19). ``make f85-paths-placed``
+times the placed stage with ideal clocks, and ``make f85-paths-placed
+F85_PATH_STAGE=7_cts`` the same placement after the clock tree, which shows
+the gates' early clocks and the skew. The table is from the first layout, the
+one before the south channels were cleared (below), and gives every class
+under +1.2 ns with the tree, the heap's other levels and the tagged outputs.
+Slacks at an SRAM pin are estimates on the typical-only view.
+
+================================  ==========  ==========  ===================
+class                             ideal       tree (ns)   cells on the path
+                                  (ns)                    (ns)
+================================  ==========  ==========  ===================
 head_* in                         +0.936      +0.335      4.49
 L6 read to level 5 stage          +0.559      +0.466      3.63 after the read
 L9 read to level 8 stage          +0.632      +0.521      3.87 after the read
@@ -975,23 +983,30 @@ level 4 compare, select           +1.404      +1.073      9.25
 level 5 compare, select           +1.623      +1.096      9.22
 tag_* in                          +1.470      +1.156      3.31
 FS0 write                         +1.035      +1.163      9.74
-================================  ==========  ==========  =====================
+tag_* out                         +1.123      +1.266      4.21
+desc_* in                         +1.667      +1.368      3.87
+level 1 compare, select           +1.323      +1.384      9.03
+L6 address                        +1.852      +1.413      9.40
+level 2 compare, select           +1.913      +1.724      8.62
+level 3 compare, select           +2.273      +1.909      8.41
+================================  ==========  ==========  ===================
 
-Every class met at the first placement, with +0.335 ns at worst, so placed
-timing was already better than the target of about 5% of the period (0.59 ns)
-short. The flow's setup repair works against the period it is given, and at
-11.76 ns it sized the long paths further than at 12.82 ns. Level 4's compare
-and select has 9.25 ns of cells here against 10.9 ns in run r06, and the cell
-area grew by only 1.4%. The head input's worst path ends at the D pin of the
-input register, not at its clock gate's enable, which has more slack.
+Every class met, with +0.335 ns at worst, so no RTL fix was due. Two things
+account for the plan's lost 1.06 ns. Synthesis maps against 11.76 ns (19,367
+cells against the base's 18,760), and the flow's setup repair works against
+the period it is given. Routed, level 4's compare and select has 9.64 ns of
+cells against 10.89 ns in run r06, and the final cell area grew by 1.4%. The
+head input's worst path ends at the input register's D pin. The enable of its
+clock gate, whose clock arrives about 1.0 ns early, has +0.85 ns with the tree
+and +0.82 ns at sign-off.
 
-So F85 carries no RTL fix. The three rules that any fix would have had to keep
-(*boryeong-drs design review*, F-1 to F-3) still hold, as F85's RTL is revision
-B's. If a later change to F85 needs a fix, the plan's candidates stand in this
-order: the heap's registered address match computed for both children and
-picked by the choice bit, an FS write enable from a registered ``now - 2^17``,
-the flow-0 test moved behind the ingress register, and the head input register
-taken off its clock gate.
+F85's RTL is revision B's, so the three rules that any fix would have had to
+keep still hold (*boryeong-drs design review*, Speed grade F85, F-1 to F-3).
+If a later change needs a fix, the plan's candidates stand in this order: the
+heap's registered address match computed for both children and picked by the
+choice bit, an FS write enable from a registered ``now - 2^17``, the flow-0
+test moved behind the ingress register, and the head input register taken off
+its clock gate.
 
 Floorplan and layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -999,73 +1014,115 @@ Floorplan and layout
 The die is the base's, 4,343.32 x 1,215.84 um, so F85 takes the same slot on
 the chip. F85's settings fix it (``die_size``), and stage 1 derives the
 utilization instead of the width. F85's first synthesis gives 235,100 um2 of
-cells (19,367 cells), 273,400 um2 at the scan flops' size and 281,600 um2 with
-3% of spares, and the eight macros take 1,994,800 um2. On the fixed core of
-4,323.08 x 1,194.08 um that is 45.05% starting utilization, which F85's
-floorplan check holds with the base's tolerance of 2 points. The placed block
-reads 45.70%. A copy of the placed DEF without its rows above 1,080 um has a
-core about a tenth lower, and fails the check at 50.92%.
+cells, 273,400 um2 at the scan flops' size and 281,600 um2 with 3% of spares,
+and the eight macros take 1,994,800 um2 (2,160,600 um2 with their halos). The
+taps take 1.64% of the rows outside the halos, so on the fixed core of
+4,323.08 x 1,194.08 um the starting utilization is (281,600 + 1,994,800 -
+0.0164 x 2,160,600) / 5,162,100 + 0.0164 = 45.05%. F85's floorplan check holds
+that figure with the base's tolerance of 2 points. The placed block reads
+45.70%, and a copy of the placed DEF without its rows above 1,080 um, a core
+about a tenth lower, fails the check at 50.92%.
 
-The macro rows, pins, power grid, spare grid and scan chains are the base's.
-The one change is in the south channels. The first routing attempt overflowed
-one gcell on met1 by one track, at L8's upper west corner, where the channel
-between L7 and L8 meets the band. The channel was filled with repair buffers
-up to its mouth, and the clock nets of the level 5 nodes, the L8 pin nets and
-the channel's own wires all turned there. F85 keeps the south channels free of
-logic over their whole height in global placement (the base keeps the outer
-half free). After that no gcell overflowed, and the placed worst setup with the
-tree went from +0.312 to +0.400 ns.
+The macro rows, pins and power grid are drawn by the base's rules. The scan
+chains and spare clusters follow the base's scheme on F85's own netlist, so
+their order and counts are F85's (hand-off views). The one change is in the
+south channels. The first global route overflowed one gcell on met1 by one
+track, at L8's upper west corner, where the channel between L7 and L8 meets
+the band. The channel was filled with repair buffers up to its mouth, and the
+level 5 nodes' clock nets, L8's pin nets and the channel's own wires all turned
+there. F85 keeps the south channels free of logic over their whole height in
+global placement, where the base keeps the outer half free. After that no gcell
+overflowed, and the tree stage's own worst setup (flow constraints, with
+``scan_en`` free) went from +0.312 to +0.400 ns.
 
-The routed block keeps the same order of classes. At sign-off (run r19) the
-tightest are:
+Routing moved some classes. At sign-off (run r20) the tightest are:
 
-================================  ==========  ==========
-class                             first       signed off
-                                  placement,  (ns)
-                                  tree (ns)
-================================  ==========  ==========
-level 4 compare, select           +1.073      +0.503
+================================  ==========  ==========  ============================
+class                             first       signed off  what moved
+                                  placement,
+                                  tree (ns)   (ns)
+================================  ==========  ==========  ============================
+level 4 compare, select           +1.073      +0.503      skew -0.58 ns against -0.41,
+                                                          another endpoint
 L7 read to level 6 stage          +0.527      +0.538
 head_* in                         +0.335      +0.545
-desc_* in                         +1.368      +0.573
+desc_* in                         +1.368      +0.573      cells 4.60 ns against 3.87
 L8 read to level 7 stage          +0.536      +0.578
 L9 read to level 8 stage          +0.521      +0.600
 L6 read to level 5 stage          +0.466      +0.623
 FS1 write                         +0.903      +0.642
-================================  ==========  ==========
+tag_* out                         +1.266      +0.866
+level 0 compare, select           +0.942      +1.157
+================================  ==========  ==========  ============================
 
-Hold is +0.092 ns at ff, on a hold-buffered path inside the jitter unit's
-input (``u_ingress.arrival[15]`` to ``u_jitter.arrival_held[15]``).
+Level 4 lost most to the tree: its worst endpoint moved into the level 4 node
+array, whose clock arrives 0.58 ns before the launching stage register's. The
+parser input lost to routing on the path into ``u_ingress.packet_cycle``. Levels
+1, 2 and 3 sign off at +1.318, +1.435 and +1.038 ns. Hold is +0.092 ns at ff
+on a path from the ingress (``u_ingress.arrival[15]``) to the jitter unit
+(``u_jitter.arrival_held[15]``), which no class of the path report names.
 
-=====================  ==========  =====================================
-item                   F85         note
-=====================  ==========  =====================================
-die                    4,343.3 x   the base's
-                       1,215.8 um
-utilization            45.05%      from the first synthesis, 45.70% placed
-cells, routed          29,302      369,100 um2
-spare clusters         171         3.01% of the final cell area
-spare reach            141.7 um    limit 150 um
-scan                   8 chains    5,954 flops, 834 on each clk_core chain,
-                                   116 on clk_ring
-=====================  ==========  =====================================
+The port-register offset and the clock-pin slew are the routed block's, read by
+the last stage on the router's extraction.
+
+=====================================  ================  =====================================
+target                                 F85 (run r20)     note
+=====================================  ================  =====================================
+setup, ss, func and shift              +0.503 ns         shift +8.58 ns
+hold, ss and ff                        +0.092 ns         +0.378 ns at ss
+port registers from the mean arrival   0.154 ns at ss    limit 0.353 ns (flow), 0.5 ns
+clock-pin slew at tt                   0.120 ns          limit 0.150 ns
+die                                    4,343.3 x         the base's
+                                       1,215.8 um
+utilization                            45.05%            from the first synthesis, 45.70% placed
+cells, routed                          29,302            369,100 um2
+spare clusters                         171               3.01% of the final cell area
+spare reach                            141.7 um          limit 150 um
+scan                                   8 chains          5,954 flops, 834 on each clk_core
+                                                         chain, 116 on clk_ring
+static IR drop                         0.048%            limit 3%
+power, workload                        88.0 mW           65.5 mW in the macros
+throughput (``bench_mpps``)            21.259 Mpps       floor 21.25
+=====================================  ================  =====================================
 
 Memories
 ~~~~~~~~
 
-As an estimate on the typical-only SRAM view with the 10% derate, F85's reads
-tolerate a view clock-to-output at ss of 0.88 ns (L7), 0.93 ns (L8), 0.95 ns
-(L6), 0.98 ns (L9), 1.61 ns (FS1), 2.08 ns (FS0), 2.95 ns (CDF1) and 3.16 ns
-(CDF0) (run r19, ``make report-paths-f85``). The typical views give 0.34 to
-0.53 ns and the older 32x256 macro's slow view 0.49 to 0.65 ns. Only that
-macro's 100 C view (5.9 to 7.8 ns) would miss, on every read, as for the base.
-The heap's SRAM stages are the tightest, since their read and the next
-macro's address share half a cycle.
+The largest typical-view clock-to-output that still meets setup at ss, with
+the 10% derate, is 0.88 ns for L7, 0.93 ns for L8, 0.95 ns for L6, 0.98 ns
+for L9, 1.61 ns for FS1, 2.08 ns for FS0, 2.95 ns for CDF1 and 3.16 ns for
+CDF0 (run r20, ``make report-paths-f85``). These are estimates. The installed
+typical views give 0.34 to 0.53 ns, and the older 32x256 macro's view at
+1.8 V and 25 C on its slow process 0.49 to 0.65 ns. Only that macro's 100 C
+view (5.9 to 7.8 ns) would miss, on every read, as for the base. The heap's
+SRAM stages are the tightest, since their read and the next macro's address
+share half a cycle. L7 read to the level 6 stage, which the plan put at
+-0.02 ns, signs off at +0.538 ns with 3.85 ns of cells after the read against
+4.22 ns in run r06.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench runs on F85's RTL at 11.76 ns, with revision B's runs and
+vector files: 16 of 16 items pass, among them ``test=reorder``,
+``test=reorder_stall`` and ``test=backlog`` (the head and release links),
+``test=heap`` and ``test=workload``. Line coverage is 100% and branch coverage
+99.63%. Of the mutants 96.7% are killed (95.0% of the control mutants). Two
+survive, the same two as on the base, revision B and D4: ``p0_en`` stuck at 1
+in the 256x32 wrapper of L8 (``u_heap.u_l8.p0_select_n``), and
+``!sweep_row_q[8]`` inverted in the heap's reset sweep. The bench is locked,
+so they stay as listed weaknesses. The synthesized and routed netlists prove
+equivalent to F85's RTL with ``scan_en`` at 0. The sign-off's own comparison
+of the netlist with the RTL rests 118 of 18,484 compare points on 20,000
+random cycles (``u_delay.fraction`` and others).
 
 What stays open
 ~~~~~~~~~~~~~~~
 
 Nothing of F85 is on the pending list. Slacks at the SRAM pins rest on the
-typical-only view with a derate, so they are estimates. The bench gives
-21.259 Mpps against the 21.25 floor, because the workload runs at exactly
-four cycles a descriptor, so that figure has no margin to lose.
+typical-only view with a derate, so they are estimates. The workload runs at
+exactly four cycles a descriptor, so ``bench_mpps`` (21.259 against 21.25)
+has no margin to lose. The router's extraction after the ECO read one pin
+over the slew limit (FS1 ``din0[7]``, 0.79 ns against 0.75 ns), which the
+sign-off's electrical check, on its own extraction, does not find. The
+sign-off's figure stands.
