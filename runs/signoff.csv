@@ -15,6 +15,22 @@ drs,setup_slack_ns,0.400016
 drs,synth_cells,18760
 drs,timed_endpoints,29437
 drs,wire_length_um,2.49285e+06
+drs_f85,bench_mpps,21.259
+drs_f85,bench_window_end_ns,322900
+drs_f85,bench_window_start_ns,181780
+drs_f85,cell_area_um2,369142
+drs_f85,core_area_um2,5.1621e+06
+drs_f85,die_area_um2,5.28078e+06
+drs_f85,excepted_endpoints,370
+drs_f85,exceptions,11
+drs_f85,hold_slack_ns,0.092411
+drs_f85,max_delays_ns,11
+drs_f85,period_ns,11.76
+drs_f85,power_mw,88
+drs_f85,setup_slack_ns,0.504751
+drs_f85,synth_cells,19367
+drs_f85,timed_endpoints,29449
+drs_f85,wire_length_um,2.49293e+06
 drs_p4,bench_mpps,19.501
 drs_p4,bench_window_end_ns,342582
 drs_p4,bench_window_start_ns,188742
