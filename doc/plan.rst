@@ -1068,7 +1068,7 @@ the last stage on the router's extraction.
 =====================================  ================  =====================================
 target                                 F85 (run r20)     note
 =====================================  ================  =====================================
-setup, ss, func and shift              +0.503 ns         shift +8.58 ns
+setup, ss, func and shift              +0.505 ns         shift +8.58 ns
 hold, ss and ff                        +0.092 ns         +0.378 ns at ss
 port registers from the mean arrival   0.154 ns at ss    limit 0.353 ns (flow), 0.5 ns
 clock-pin slew at tt                   0.120 ns          limit 0.150 ns
@@ -1113,8 +1113,9 @@ in the 256x32 wrapper of L8 (``u_heap.u_l8.p0_select_n``), and
 ``!sweep_row_q[8]`` inverted in the heap's reset sweep. The bench is locked,
 so they stay as listed weaknesses. The synthesized and routed netlists prove
 equivalent to F85's RTL with ``scan_en`` at 0. The sign-off's own comparison
-of the netlist with the RTL rests 118 of 18,484 compare points on 20,000
-random cycles (``u_delay.fraction`` and others).
+of the netlist with the RTL rests some compare points on 20,000 random cycles
+instead of a proof: 57 of 18,484 in run r20 (``u_delay.step`` and others) and
+118 in run r19, as its random part differs from run to run.
 
 What stays open
 ~~~~~~~~~~~~~~~
