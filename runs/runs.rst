@@ -38,6 +38,13 @@ r17    2e4df18 (all three)       signoff   +0.400,   0.000     +0.101,   0      
                                            +0.405,             +0.101,                     351,452
                                            +0.437              +0.080
 r18    f55c224 (all three)       release   as r17    0.000     as r17    0          0      as r17       r18_release
+r19    3ee68df (F85, working     routed    +0.505    0.000     +0.092    1, then 0  0      369,142      r19_f85_first
+       tree)
+r20    3ee68df (all four)        signoff   +0.400,   0.000     +0.101,   0          0      363,866,     r20_signoff
+                                           +0.405,             +0.101,                     351,452,
+                                           +0.437,             +0.080,                     369,142
+                                           +0.505              +0.092
+r21    3717864 (F85, base)       release   as r20    0.000     as r20    0          0      as r20       r21_release
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -60,4 +67,9 @@ revision B's three spare flops into the scan chains and tries three times to kee
 reach, which broke slew each time (figures from the router's extraction, not a sign-off). r17
 rebuilds and signs off the base, the amended revision B and D4 from a clean checkout:
 ``SIGNOFF PASS`` for each. r18 passes the release bars on the three configurations:
-release 1.2. Each record holds the excerpts of its reports and the layout picture.
+release 1.2. r19 lays out F85 at 11.76 ns for the first time: every class meets at
+the first placement, one gcell overflows at a south channel's mouth until the
+channels are kept free, and a trial sign-off fails only ``record``. r20 rebuilds and
+signs off the four configurations from a clean checkout: ``SIGNOFF PASS`` for each,
+and the other three configurations' files are their releases'. r21 passes the release
+bars on F85: release 1.3. Each record holds the excerpts of its reports and the layout picture.
