@@ -575,9 +575,8 @@ and each rule below stands for any later fix.
      - CI runs F85's lock, design, bench, coverage and mutants and its flow through placement with the floorplan check. Its time from a clean clone is in run record r20.
      - ``make ci``
 
-The specification's section on F85 was then reviewed against the
-requirements, the plan and F85's limits by someone who had not written it,
-with the data of run r19 at hand. The findings below were taken into the
+The specification's section on F85 was then reviewed on its own against the
+requirements, the plan and F85's limits, with the data of run r19 at hand. The findings below were taken into the
 section.
 
 .. list-table::
