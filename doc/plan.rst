@@ -1110,8 +1110,13 @@ vector files: 16 of 16 items pass, among them ``test=reorder``,
 99.63%. Of the mutants 96.7% are killed (95.0% of the control mutants). Two
 survive, the same two as on the base, revision B and D4: ``p0_en`` stuck at 1
 in the 256x32 wrapper of L8 (``u_heap.u_l8.p0_select_n``), and
-``!sweep_row_q[8]`` inverted in the heap's reset sweep. The bench is locked,
-so they stay as listed weaknesses. The synthesized and routed netlists prove
+``!sweep_row_q[8]`` inverted in the heap's reset sweep. By reasoning on the
+RTL, no test at the ports can catch either. The first adds port-0 reads of L8
+in cycles whose data heap level 7 does not use. The second moves the sweep's
+writes of L6 to L8 from its first 256 cycles to its last, before ``busy``
+falls. The sign-off reports both as survivors, not as set aside, and the bench
+is locked, so they stay as listed weaknesses (the README's open items give the
+reasoning). The synthesized and routed netlists prove
 equivalent to F85's RTL with ``scan_en`` at 0. The sign-off's own comparison
 of the netlist with the RTL rests some compare points on 20,000 random cycles
 instead of a proof: 57 of 18,484 in run r20 (``u_delay.step`` and others) and
