@@ -45,6 +45,7 @@ r20    3ee68df (all four)        signoff   +0.400,   0.000     +0.101,   0      
                                            +0.437,             +0.080,                     369,142
                                            +0.505              +0.092
 r21    3717864 (F85, base)       release   as r20    0.000     as r20    0          0      as r20       r21_release
+r22    43b7010 (all four)        release   as r20    0.000     as r20    0          0      as r20       r22_release
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -72,4 +73,5 @@ the first placement, one gcell overflows at a south channel's mouth until the
 channels are kept free, and a trial sign-off fails only ``record``. r20 rebuilds and
 signs off the four configurations from a clean checkout: ``SIGNOFF PASS`` for each,
 and the other three configurations' files are their releases'. r21 passes the release
-bars on F85: release 1.3. Each record holds the excerpts of its reports and the layout picture.
+bars on F85 and the base: release 1.3. r22 passes the release bars on all four
+configurations with release 1.3's stage inputs. Each record holds the excerpts of its reports and the layout picture.
