@@ -72,6 +72,13 @@ configuration to its release, and still failed on its bad inputs::
 This completes the release bars of release 1.3 on all four configurations,
 which run r21 had run on F85 and the base only.
 
+CI
+--
+
+After this run, a clean clone of ``5e3b435`` (this record's first commit,
+documents only after ``43b7010``) ran ``.ci/run`` alone, with an empty HOME.
+It took 1,190 s (19.8 minutes) and ended ``ci: 9 passed, 0 failed``.
+
 .. image:: r19_f85_routed.png
 
 F85 as released in 1.3.
