@@ -1,7 +1,8 @@
 // Pipelined heap of queue heads, ordered by release time. Every second cycle
 // the root starts an insert from the input register or a pop into the
 // release register, and each operation then walks down one level per cycle,
-// two levels behind the one before it. Levels 0 to 5 are flip-flops and
+// two levels behind the one before it. A waiting head that is due and earlier
+// than the root is popped from the input register and never enters. Levels 0 to 5 are flip-flops and
 // levels 6 to 9 are SRAM macros, read on one cycle parity and written on the
 // other. The scheduler time decides when the root is due.
 module drs_heap (
@@ -86,6 +87,10 @@ module drs_heap (
 
   logic        slot_q;
   logic        last_pop_q;
+  logic [19:0] input_due_difference;
+  logic        input_pops;
+  logic        pop_slot;
+  logic        bypass_go;
   logic        pop_go;
   logic        insert_go;
 
@@ -148,7 +153,7 @@ module drs_heap (
       input_valid_q <= 1'b0;
     end else if (head_keep) begin
       input_valid_q <= 1'b1;
-    end else if (insert_go) begin
+    end else if (insert_go | bypass_go) begin
       input_valid_q <= 1'b0;
     end
   end
@@ -169,8 +174,15 @@ module drs_heap (
   assign cnt_head_flow0 = head_take & (head_flow == 10'd0);
 
   // operation slots
-  assign pop_go = slot_q & root_due & !rel_valid_q & !(last_pop_q & input_valid_q);
-  assign insert_go = slot_q & input_valid_q & !pop_go;
+  // A pop takes the waiting head instead of the root when the head is due and
+  // earlier than the root (or the root is empty): the same release as an
+  // insert and a pop of the new root, in one slot, with the heap left as it is.
+  assign input_due_difference = sched - input_entry_q[19:0];
+  assign input_pops = input_valid_q & root_keep_input & !input_due_difference[19];
+  assign pop_slot = slot_q & (root_due | input_pops) & !rel_valid_q & !(last_pop_q & input_valid_q);
+  assign bypass_go = pop_slot & input_pops;
+  assign pop_go = pop_slot & !input_pops;
+  assign insert_go = slot_q & input_valid_q & !pop_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,7 +191,7 @@ module drs_heap (
     end else begin
       slot_q <= !slot_q;
       if (slot_q) begin
-        last_pop_q <= pop_go;
+        last_pop_q <= pop_slot;
       end
     end
   end
@@ -189,9 +201,9 @@ module drs_heap (
     if (!rst_n) begin
       rel_valid_q <= 1'b0;
       rel_flow_q <= 10'd0;
-    end else if (pop_go) begin
+    end else if (pop_slot) begin
       rel_valid_q <= 1'b1;
-      rel_flow_q <= root_entry_q[29:20];
+      rel_flow_q <= input_pops ? input_entry_q[29:20] : root_entry_q[29:20];
     end else if (rel_ready) begin
       rel_valid_q <= 1'b0;
     end

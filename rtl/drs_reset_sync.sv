@@ -1,7 +1,10 @@
-// Reset synchronizer: asserts at once, releases after two clock edges
+// Reset synchronizer. rst_in_n asserts at once and releases after two clock
+// edges; rst_step_n both asserts and releases after two clock edges, so that a
+// reset of another domain reaches these flops in step with their own clock.
 module drs_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic rst_step_n,
   input  logic test_mode,
   output logic rst_out_n
 );
@@ -14,15 +17,15 @@ module drs_reset_sync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= rst_step_n;
       stage2 <= stage1;
     end
   end
 
-  // scan takes the reset straight from the pin
+  // scan takes the reset straight from the pins
   sky130_fd_sc_hd__mux2_1 u_bypass (
     .A0 (stage2),
-    .A1 (rst_in_n),
+    .A1 (rst_in_n & rst_step_n),
     .S  (test_mode),
     .X  (rst_out_n)
   );

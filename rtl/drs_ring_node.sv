@@ -33,42 +33,46 @@ module drs_ring_node (
   localparam logic [1:0] OPCODE_WRITE   = 2'd1;
 
   // Resets. The node runs on the ring reset alone and watches the core reset
-  // to refuse frames. Each half of the bridge has its own synchronizer fed by
-  // both pins, so either reset clears both halves.
+  // to refuse frames. Each half of the bridge is cleared by both pins. A pin
+  // clears the flops of its own domain at once; it reaches the node and the
+  // other domain's half of the bridge through two flops on that side's clock,
+  // so that it asserts there, as it releases, in step with the clock of the
+  // flops that see its effect.
   logic ring_reset_n;
   logic core_reset_ring_n;
   logic bridge_ring_reset_n;
   logic bridge_core_reset_n;
-  logic either_reset_n;
-
-  assign either_reset_n = rst_ring_n & rst_core_n;
 
   drs_reset_sync u_ring_reset (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_reset_n)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .rst_step_n (1'b1),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_reset_n)
   );
 
   drs_reset_sync u_core_reset_ring (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_ring_n)
+    .clk        (clk_ring),
+    .rst_in_n   (1'b1),
+    .rst_step_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_reset_ring_n)
   );
 
   drs_reset_sync u_bridge_ring_reset (
-    .clk       (clk_ring),
-    .rst_in_n  (either_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (bridge_ring_reset_n)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .rst_step_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (bridge_ring_reset_n)
   );
 
   drs_reset_sync u_bridge_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (either_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (bridge_core_reset_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_step_n (rst_ring_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (bridge_core_reset_n)
   );
 
   // frame register

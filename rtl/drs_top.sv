@@ -46,6 +46,7 @@ module drs_top #(
   drs_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .rst_step_n(1'b1),
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
   );

@@ -40,8 +40,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # asynchronous resets
-# Both resets are asserted at any time and released through a synchronizer, so their input paths
-# get the crossing bound and no hold check.
+# Both resets are asserted at any time. Each clears its own domain at once and is released there
+# through a synchronizer, and reaches the other domain only through two flops on that domain's
+# clock, so their input paths get the crossing bound and no hold check. Each pin is timed from its
+# own domain's clock, which gives its paths to the other domain's two flops a start; the bound
+# replaces that clock's relation.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay 11.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # released through a synchronizer
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
