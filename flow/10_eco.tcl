@@ -70,6 +70,8 @@ set_case_analysis 0 [get_ports $repair_case_ports]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+# Setup paths that the extracted wires leave short are repaired before hold, with a margin.
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # New and resized cells find legal places; the others are locked where they are.

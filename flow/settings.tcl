@@ -240,6 +240,7 @@ set route_slew_margin 40
 # against +0.087 ns in run r04), which the hold margin covers.
 set eco_slew_margin 10
 set eco_hold_margin 0.02
+set eco_setup_margin 0.05
 
 # Detailed route and finish
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,10 +1,11 @@
 // Pipelined heap of queue heads, ordered by release time. Every second cycle
 // the root starts an insert from the input register or a pop into the
 // release register, and each operation then walks down one level per cycle,
-// two levels behind the one before it. A waiting head that is due and earlier
-// than the root is popped from the input register and never enters. Levels 0 to 5 are flip-flops and
-// levels 6 to 9 are SRAM macros, read on one cycle parity and written on the
-// other. The scheduler time decides when the root is due.
+// two levels behind the one before it. A head taken at a slot edge that is due
+// and earlier than the root leaves straight from the input register two edges
+// later, without entering. Levels 0 to 5 are flip-flops and levels 6 to 9 are
+// SRAM macros, read on one cycle parity and written on the other. The
+// scheduler time decides when the root is due.
 module drs_heap (
   input  logic        clk,
   input  logic        rst_n,
@@ -77,6 +78,7 @@ module drs_heap (
 
   logic        input_valid_q;
   logic [29:0] input_entry_q;
+  logic        input_straight_q;
   logic        input_clock;
   logic        heap_room;
   logic        head_take;
@@ -87,6 +89,7 @@ module drs_heap (
 
   logic        slot_q;
   logic        last_pop_q;
+  logic        root_time_due;
   logic [19:0] input_due_difference;
   logic        input_pops;
   logic        pop_slot;
@@ -132,7 +135,7 @@ module drs_heap (
     .root_empty(root_empty),
     .root_time (root_entry_q[19:0]),
     .sched     (sched),
-    .root_due  (root_due),
+    .root_due  (root_time_due),
     .hold      (hold),
     .overdue   (overdue)
   );
@@ -165,9 +168,12 @@ module drs_heap (
     .gclk    (input_clock)
   );
 
-  // The entry has no reset because input_valid_q qualifies it.
+  // The entry has no reset because input_valid_q qualifies it. A head taken at
+  // a slot edge counts as entering there, so it may leave two edges later
+  // without the insert. A raised head always enters, so that its lag is seen.
   always_ff @(posedge input_clock) begin
     input_entry_q <= {head_flow, head_time_raised};
+    input_straight_q <= slot_q & !head_stale;
   end
 
   assign cnt_head = head_take;
@@ -178,11 +184,14 @@ module drs_heap (
   // earlier than the root (or the root is empty): the same release as an
   // insert and a pop of the new root, in one slot, with the heap left as it is.
   assign input_due_difference = sched - input_entry_q[19:0];
-  assign input_pops = input_valid_q & root_keep_input & !input_due_difference[19];
-  assign pop_slot = slot_q & (root_due | input_pops) & !rel_valid_q & !(last_pop_q & input_valid_q);
+  assign input_pops = input_valid_q & input_straight_q & root_keep_input & !input_due_difference[19];
+  assign pop_slot = slot_q & (root_time_due | input_pops) & !rel_valid_q & !(last_pop_q & input_valid_q);
   assign bypass_go = pop_slot & input_pops;
   assign pop_go = pop_slot & !input_pops;
   assign insert_go = slot_q & input_valid_q & !pop_slot;
+
+  // due as the registers see it, with a head that will leave straight counted as the root
+  assign root_due = root_time_due | input_pops;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
