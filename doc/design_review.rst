@@ -556,8 +556,8 @@ and each rule below stands for any later fix.
      - ``make release-hashes`` (base, revision B and D4 as released)
    * - F-8
      - low
-     - A skid at the parser port would let ``desc_ready`` stay high in two cycles of a slot.
-     - No skid. The flow-0 test would move behind the ingress register if the parser input needed time. It signs off at +0.573 ns.
+     - A skid at the parser port would take a second descriptor while one waits in the ingress register, two within four cycles.
+     - No skid. A descriptor waits in the ingress register until its slot ends, and ``desc_ready`` is then high only in the last cycle of the next slot. The flow-0 test would move behind the ingress register if the parser input needed time. It signs off at +0.573 ns.
      - desc_* in class (run r20); ``test=backpressure``
    * - F-9
      - low

@@ -67,9 +67,13 @@ Link behaviour
 
 * ``desc_ready`` is low during a core reset, during the sweep after it, while
   the heap's lag is not zero, and while the four-entry tag buffer has no room
-  for one more descriptor. The descriptor path itself never stalls. At most one
-  descriptor is taken every four cycles, and ``desc_ready`` may be high in only
-  one cycle of each slot.
+  for one more descriptor. Otherwise it is high in every cycle until a
+  descriptor is taken. A descriptor taken at any edge waits in the ingress
+  register and starts down the path at the end of its slot. In the next slot
+  ``desc_ready`` is high only in the last cycle, so at most one descriptor is
+  taken every four cycles. The descriptor path itself never stalls, and the
+  tagged descriptor can be valid 8 to 11 cycles after the transfer (cycle 8
+  counted from the slot edge that starts it).
 * ``head_ready`` is low during a core reset and its sweep and while the heap has
   no room. A head with flow 0 is taken and discarded.
 * ``rel_valid`` stays high with ``rel_flow`` steady until ``rel_ready``.
