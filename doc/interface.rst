@@ -357,8 +357,10 @@ release times of one flow        never fall from packet to packet  can fall wher
   once, as long as ``rel_ready`` is held low for no more than 258,050 ticks
   (66.1 ms) in all while a packet waits in its queue, counting any delay in
   returning its head. Beyond that a head can read as future and leave up to
-  100.7 ms late. Without ``reorder`` the base limit of 655,360 ticks
-  (167.8 ms) holds (*boryeong-drs specification*, Metal-only respin).
+  100.7 ms late. Without ``reorder`` the limit is 522,241 ticks (133.7 ms),
+  because the order clamp keeps a head at its flow's previous release time,
+  which can lie up to 2^17 + 2,047 ticks behind the ``now`` that took it
+  (*boryeong-drs specification*, Metal-only respin).
 * The three flops that revision B adds, one for ``reorder`` (the sample of
   the selected profile's bit) and two for ``backlog``, are spare flops on
   clk_core scan chains. Each takes one link of a chain, so a chain is one flop

@@ -694,10 +694,12 @@ enters unraised and reads as future, so it leaves up to 393,215 ticks
 ``rel_ready`` held low until tick 562,144 (300,144 ticks), P2 comes back
 562,134 ticks behind ``sched`` and is still raised.
 
-Without reorder the base bound holds. The order clamp keeps each head at or
-after its flow's previous release time, which was due when that packet was
-popped, so a head lies behind ``sched`` by no more than the stalls it waited
-through, and stalls of up to 655,360 ticks (167.8 ms) keep every head raised.
+Without reorder the order clamp keeps each head at or after its flow's
+previous release time, but that time can lie up to 2^17 + 2047 ticks behind
+the ``now`` that took its packet (the age clamp and a negative jitter). A head
+can therefore come back that far behind ``sched`` before any stall, and stalls
+of up to 655,360 - 2^17 - 2047 = 522,241 ticks (133.7 ms) keep every head
+raised. This limit is also for the worst pair.
 
 Backlog flag
 ~~~~~~~~~~~~
