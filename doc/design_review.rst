@@ -161,7 +161,7 @@ run r05, and each fix is in the documents. No base RTL changed.
    * - B2
      - medium
      - Second-review case 6 with ``rel_ready`` held low from tick 262,000 to 562,144. Read as ending 2^19 behind ``sched``, the raise misses P2 (562,134 behind), which then leaves 124 ms late. A reorder head can come back 397,310 ticks behind without a stall, so a stall of 126,978 ticks would be enough.
-     - Documented limit. The raise compares against ``sched - 2^17`` and so reaches 655,360 ticks behind ``sched``, and the case's P2 (562,134 behind) is raised. With reorder in use every head is raised for stalls of up to 655,360 - 397,310 = 258,050 ticks (66.1 ms). Without reorder the limit is 655,360 - 2^17 - 2,047 = 522,241 ticks (133.7 ms), because the order clamp keeps a head at its flow's previous release time, which can lie up to 2^17 + 2,047 ticks behind the ``now`` that took it.
+     - Documented limit. The raise compares against ``sched - 2^17`` and so reaches 655,360 ticks behind ``sched``, and the case's P2 (562,134 behind) is raised. With reorder in use every head is raised if it comes back within 655,360 - 397,310 = 258,050 ticks (66.1 ms) of the later of its packet's ``desc_now`` and the release time of the packet before it, with the release latency and every stall counted. Without reorder that limit is 655,360 - 2^17 - 2,047 = 522,241 ticks (133.7 ms), because the order clamp keeps a head at its flow's previous release time, which can lie up to 2^17 + 2,047 ticks behind the ``now`` that took it.
      - ``test=reorder_stall`` (a stall inside the window releases P2 at once; one to 700,000, beyond it, leaves P2 waiting as future, as stated)
    * - B3
      - low

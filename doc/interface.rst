@@ -354,12 +354,14 @@ release times of one flow        never fall from packet to packet  can fall wher
 * With ``reorder`` set, the buffer manager gets heads whose time can lie
   before that of the flow's previous head, and far in the past. The head
   interface is unchanged and the heap raises such a head so that it leaves at
-  once, as long as ``rel_ready`` is held low for no more than 258,050 ticks
-  (66.1 ms) in all while a packet waits in its queue, counting any delay in
-  returning its head. Beyond that a head can read as future and leave up to
-  100.7 ms late. Without ``reorder`` the limit is 522,241 ticks (133.7 ms),
-  because the order clamp keeps a head at its flow's previous release time,
-  which can lie up to 2^17 + 2,047 ticks behind the ``now`` that took it
+  once, as long as the head comes back within 258,050 ticks (66.1 ms) of the
+  later of two times: the ``desc_now`` that took its packet, and the release
+  time of the packet before it in its queue. That span counts the release
+  latency, every cycle with ``rel_ready`` held low and any delay in returning
+  the head. Beyond it a head can read as future and leave up to 100.7 ms
+  late. Without ``reorder`` the limit is 522,241 ticks (133.7 ms), because
+  the order clamp keeps a head at its flow's previous release time, which can
+  lie up to 2^17 + 2,047 ticks behind the ``now`` that took it
   (*boryeong-drs specification*, Metal-only respin).
 * The three flops that revision B adds, one for ``reorder`` (the sample of
   the selected profile's bit) and two for ``backlog``, are spare flops on

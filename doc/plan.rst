@@ -676,30 +676,33 @@ only after a stall, so only revision B sets ``overdue`` in normal traffic, and
 there it does not by itself show a stall. In case 6, P2 sets it if ``now``
 moves on while P2 is the root.
 
-The raise also sets how long ``rel_ready`` may be held low. Without a stall a
-head comes back at most 2^18 + 2^17 + 2 x 2047 = 397,310 ticks behind
-``sched``. The packet before it can be due up to 2^18 + 2047 ticks after the
-``now`` at which the head's own packet was taken, and the head's time can lie
-up to 2^17 + 2047 ticks before that ``now`` (the age clamp and a negative
-jitter). While ``rel_ready`` is held low and ``sched`` follows ``now``, every
-tick of the stall adds one. With reorder in use, the longest release stall for
-which every returned head is still raised is therefore::
+The raise also sets how long a head may take to come back. Take a head whose
+packet was taken with ``desc_now`` at N, and let T be the release time of the
+packet before it in its queue. The head's time can lie up to 2^17 + 2047 ticks
+before N (the age clamp and a negative jitter), and with reorder T can lie up
+to 2^18 + 2047 ticks after N. So the head can be 2^18 + 2^17 + 2 x 2047 =
+397,310 ticks earlier than the later of N and T. Every tick of ``sched`` from
+that later time until the head comes back adds one: the release latency of
+the packet before it (up to four cycles, 64 ticks at 16 ticks a cycle), every
+cycle with ``rel_ready`` low, and any delay of the buffer manager in returning
+the head. With reorder in use, every returned head is still raised if it comes
+back within::
 
     655,360 - 397,310 = 258,050 ticks (66.1 ms)
 
-Stalls that one queued packet waits through add up, and so does any delay of
-the buffer manager in returning a head. A head further back than 655,360 ticks
-enters unraised and reads as future, so it leaves up to 393,215 ticks
-(100.7 ms) late. The limit is for the worst pair of packets. In case 6 with
-``rel_ready`` held low until tick 562,144 (300,144 ticks), P2 comes back
-562,134 ticks behind ``sched`` and is still raised.
+of the later of N and T, so stalls that one queued packet waits through add
+up. A head further back than 655,360 ticks enters unraised and reads as
+future, so it leaves up to 393,215 ticks (100.7 ms) late. The limit is for
+the worst pair of packets. In case 6 with ``rel_ready`` held low until tick
+562,144 (300,144 ticks), P2 comes back 562,134 ticks behind ``sched`` and is
+still raised.
 
-Without reorder the order clamp keeps each head at or after its flow's
-previous release time, but that time can lie up to 2^17 + 2047 ticks behind
-the ``now`` that took its packet (the age clamp and a negative jitter). A head
-can therefore come back that far behind ``sched`` before any stall, and stalls
-of up to 655,360 - 2^17 - 2047 = 522,241 ticks (133.7 ms) keep every head
-raised. This limit is also for the worst pair.
+Without reorder the order clamp keeps each head at or after T, and the age
+clamp and the jitter keep it no more than 2^17 + 2047 ticks before N. Nearly
+that much is possible, because T can itself lie that far behind the ``now``
+that took its packet, and the order clamp keeps the head there. Every head is
+still raised if it comes back within 655,360 - 2^17 - 2047 = 522,241 ticks
+(133.7 ms) of the later of N and T. This limit is also for the worst pair.
 
 Backlog flag
 ~~~~~~~~~~~~
