@@ -153,8 +153,8 @@ answers with status 2 and data 0.
 Revision B
 ~~~~~~~~~~
 
-The revisions differ in two register bits and in when ``overdue`` can be set.
-ID is the same in both.
+The revisions differ in two register bits and in which heads can set
+``overdue``. ID is the same in both.
 
 ==================  ==========  ==================================  ======================================
 bit                 reset       base                                revision B
@@ -164,10 +164,13 @@ PROFILE[p] bit 20   0           RW, stored and read back, no        RW, ``reorde
 STATUS bit 3        0           reserved, reads 0, ignores writes   ``backlog``: sticky, W1C, set when the
                                                                     root is due in the cycle after a
                                                                     release transfer
-STATUS bit 1        0           ``overdue``: set while the heap's   also set when ``now`` advances while a
-                                lag is not zero, which needs a      raised head is the root (lag of 1),
-                                release stall                       with ``desc_ready`` low until the edge
-                                                                    after that head's pop
+STATUS bit 1        0           ``overdue``: set while the heap's   as in the base, and a reordered
+                                lag is not zero, after a release    packet's head can also come back
+                                stall or when ``now`` advances      raised
+                                while a raised head is the root
+                                (lag of 1, ``desc_ready`` low
+                                until the edge after that head's
+                                pop)
 ID                  0x0D5C0001  0x0D5C0001                          0x0D5C0001
 ==================  ==========  ==================================  ======================================
 

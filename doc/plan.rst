@@ -54,7 +54,8 @@ flight inside that window:
 * the heap raises a returned head older than 2^17 (against the scheduler time
   below) to that time - 2^17.
 
-A release time then lies between now - 2^17 and now + 2^18 + 2^11.
+A release time then lies between now - 2^17 - 2047 and now + 2^18 + 2^11
+when it is made.
 
 Descriptor path
 ---------------
@@ -573,11 +574,11 @@ the per-profile reorder bit, which forces the clamp select in the flow-state
 loop to pass the unclamped time, and a sticky backlog flag in bit 3 of the
 status register. The ports and their timing are unchanged. Every other register
 behaves as in the base, with two exceptions. CNT_ORDER_CLAMP does not count a
-packet that bypasses the clamp, and ``overdue`` can be set in normal traffic
-when ``now`` advances while a raised head is the root (*Reorder*). ID gives the
-block's identity only and reads 0x0D5C0001 in both revisions, because the
-respin changes no port and no base register. Software that needs the revision
-takes it from the chip's stepping.
+packet that bypasses the clamp, and a reordered packet's head can come back
+raised, which sets ``overdue`` when ``now`` advances while it is the root
+(*Reorder*). ID gives the block's identity only and reads 0x0D5C0001 in both
+revisions, because the respin changes no port and no base register. Software
+that needs the revision takes it from the chip's stepping.
 
 The base design brings ``root_due``, the release handshake and the clamp select
 near spare clusters, and keeps at least 1 ns of setup slack on the clamp select.
@@ -671,10 +672,13 @@ further tick). ``overdue`` is then set, and ``desc_ready`` is low from the
 edge after the advance until the edge after the head's pop. With the release
 register empty the head is the root for two cycles and ``desc_ready`` is low
 for one or two, which can hold back one descriptor by a slot. At one tick per
-20 cycles about one raised head in ten does this. In the base a head is raised
-only after a stall, so only revision B sets ``overdue`` in normal traffic, and
-there it does not by itself show a stall. In case 6, P2 sets it if ``now``
-moves on while P2 is the root.
+20 cycles about one raised head in ten does this. A head can also be raised
+without a stall and with reorder at 0. The age clamp and a negative jitter
+give release times down to now - 2^17 - 2047, and the order clamp keeps the
+flow's next packets there while its L is no later (the sweep raises L only
+once per pass). So ``overdue`` can be set without a stall in the base as in
+revision B, and it does not by itself show a stall. In case 6, P2 sets it if
+``now`` moves on while P2 is the root.
 
 The raise also sets how long a head may take to come back. Take a head whose
 packet was taken with ``desc_now`` at N, and let T be the release time of the
