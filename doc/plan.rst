@@ -69,11 +69,11 @@ Ingress
 
 The descriptor fields are given in the interface description. A descriptor with
 flow 0 is accepted, counted and dropped. For every other descriptor the age
-``d = now - arrival`` (20-bit difference, signed, with ``now`` as registered in
-the cycle that takes the descriptor) is checked:
+``d = desc_now - arrival`` (20-bit difference, signed, with ``desc_now`` as
+sampled at the transfer edge) is checked:
 
-* d > 2^17: the arrival is taken as now - 2^17 and the age-clamp counter counts it,
-* d < 0 (an arrival ahead of ``now``): the arrival is taken as ``now`` and counted the same way,
+* d > 2^17: the arrival is taken as desc_now - 2^17 and the age-clamp counter counts it,
+* d < 0 (an arrival ahead of ``desc_now``): the arrival is taken as ``desc_now`` and counted the same way,
 * otherwise the arrival is used as given.
 
 The clamped arrival is used only for the release time. The tagged descriptor
