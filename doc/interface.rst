@@ -110,11 +110,12 @@ a hop above 0 is decreased by one. Frames leave in the order they arrived.
 Registers
 ---------
 
-Addresses are word addresses. A read or write of an unmapped address answers
-with status 2 and read data 0, and a refused frame keeps its data. Reserved
-bits read 0 and ignore writes. A write to a read-only register (ID, the
-read-only STATUS bits, FLOW_STATE) is ignored and answered with status 1.
-Registers are served during the sweep after a core reset.
+Addresses are word addresses. An unmapped read answers with status 2 and
+data 0. Every other frame answered with status 2 (an unmapped write, a
+reserved opcode, a core in reset) keeps its data. Reserved bits read 0 and
+ignore writes. A write to a read-only register (ID, the read-only STATUS bits,
+FLOW_STATE) is ignored and answered with status 1. Registers are served during
+the sweep after a core reset.
 
 =============  ================  ======  ===========  =====================================================
 address        name              access  reset        content
