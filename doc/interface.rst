@@ -224,11 +224,17 @@ sweep against a packet of the same flow    The packet wins. The sweep leaves tha
 insert against pop                         Slot order as in the specification's *Operation slots*:
                                            they alternate when both wait.
 head and release for one flow together     Cannot happen: a flow has at most one head in the block.
-ring frame during a core reset             Answered with status 2 at the clk_ring edge after it is
-                                           claimed, as is a frame that was waiting for the core when
-                                           ``rst_core_n`` fell. A frame claimed in the first two
-                                           clk_ring cycles after the reset ends can still get status 2
-                                           (*boryeong-drs specification*, Clocks, resets and modes).
+ring frame during a core reset             A claimed frame whose answer the node takes by the second
+                                           clk_ring edge after ``rst_core_n`` falls leaves with status 1.
+                                           Any other frame claimed before the third edge leaves with
+                                           status 2 at that edge, within three clk_ring periods of the
+                                           fall (four when the fall meets the first edge's capture
+                                           window), and a write among these may already have acted. A
+                                           frame claimed later while the reset is held is answered with
+                                           status 2 at the clk_ring edge after its claim. A frame claimed
+                                           in the first two clk_ring cycles after the reset ends can
+                                           still get status 2 (*boryeong-drs specification*, Clocks,
+                                           resets and modes).
 ring frame during a ring reset             Lost; the ring master must time out and resend.
 counter write against its own increment    The write wins: the counter reads 0 after it.
 seed write against an LFSR advance         The write wins: the draw after it starts from the written seed.
@@ -255,9 +261,9 @@ Each reset must be low for at least 200 ns with both clocks running. During
 are low. A descriptor, tag, head or release that had not completed its transfer
 when the reset began is lost. During ``rst_ring_n`` the ring ports take nothing
 and send nothing. Either reset clears both halves of the bridge between the
-ring node and the registers. A ring frame met by a core reset is answered with
-status 2 (*Requests that meet*). A CDF write answered this way may already be
-in the table, so the ring master should write it again.
+ring node and the registers. A claimed ring frame met by a core reset leaves
+with status 1 or 2 (*Requests that meet*). A CDF write answered with status 2
+may already be in the table, so the ring master should write it again.
 
 Integration
 -----------

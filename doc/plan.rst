@@ -345,9 +345,13 @@ reset                     effect
 ``rst_core_n`` alone      clears the core logic, the registers (to their reset values), the
                           counters and both halves of the bridge. ``now`` and the SRAM
                           contents stay, and both sweeps run after release. The ring node
-                          keeps running. A frame waiting in the bridge when the reset falls
-                          leaves with status 2 at the next clk_ring edge, and so does every
-                          frame claimed while the reset is held.
+                          keeps running. Take e1, e2 and e3 as the clk_ring edges after the
+                          fall (each one edge later when the fall meets the capture window
+                          of the first). A claimed frame whose answer the node takes at e1
+                          or e2 leaves with status 1. Any other frame claimed before e3
+                          leaves with status 2 at e3, and a write among these may already
+                          have acted. A frame claimed at e3 or later, while the reset is
+                          held, leaves with status 2 at the next clk_ring edge.
 ``rst_ring_n`` alone      clears the ring node and both halves of the bridge. Registers and
                           traffic are untouched, and a frame in the node is lost.
 both                      both of the above
