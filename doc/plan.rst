@@ -669,8 +669,9 @@ Without the raise, Q - 10 = 525,234 exceeds 2^19, so 10 would read as 523,342
 ticks after Q. P2 would sort behind Q and could not leave before it, at least
 263,100 ticks (67 ms) late.
 
-A raised head enters at ``sched - 2^17`` of the cycle in which it was taken,
-so while it is the root ``room`` is 0. If ``now`` advances while the raised
+A raised head enters at ``sched - 2^17``, with ``sched`` as it stands in the
+cycle that ends at the head's transfer edge, so while it is the root ``room``
+is 0. If ``now`` advances while the raised
 head is the root, ``step`` is 0 and ``lag`` becomes 1 (one more for each
 further tick). ``overdue`` is then set, and ``desc_ready`` is low from the
 edge after the advance until the edge after the head's pop. With the release
