@@ -255,10 +255,11 @@ core reset against a ``backlog`` set       The reset wins: the flag reads 0 afte
 Reset
 -----
 
-Each reset must be low for at least 200 ns with both clocks running. During
-``rst_core_n`` and the sweep after it (at most 540 clk_core cycles),
-``desc_ready`` and ``head_ready`` are low and ``tag_valid`` and ``rel_valid``
-are low. A descriptor, tag, head or release that had not completed its transfer
+Each reset must be low for at least 200 ns with both clocks running.
+``clk_ring`` may stop outside a reset. Frames in the node wait for it, and the
+core and its links run on. During ``rst_core_n`` and the sweep after it (at
+most 540 clk_core cycles), ``desc_ready`` and ``head_ready`` are low and
+``tag_valid`` and ``rel_valid`` are low. A descriptor, tag, head or release that had not completed its transfer
 when the reset began is lost. During ``rst_ring_n`` the ring ports take nothing
 and send nothing. Either reset clears both halves of the bridge between the
 ring node and the registers. A claimed ring frame met by a core reset leaves
