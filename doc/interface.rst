@@ -222,7 +222,9 @@ two packets of one flow, 4 cycles apart    The second sees the first's n and t' 
 sweep against a packet of the same flow    The packet wins. The sweep leaves that entry until its
                                            next pass.
 insert against pop                         Slot order as in the specification's *Operation slots*:
-                                           they alternate when both wait.
+                                           they alternate when both wait. A pop takes a waiting head
+                                           that is due and earlier than the root straight from the
+                                           input register.
 head and release for one flow together     Cannot happen: a flow has at most one head in the block.
 ring frame during a core reset             A claimed frame whose answer the node takes by the second
                                            clk_ring edge after ``rst_core_n`` falls leaves with status 1.
@@ -247,7 +249,7 @@ transfer (revision B)                      set shows from the next cycle on.
 release transfer and an insert at one      The inserted head is part of the root that the flag
 edge (revision B)                          samples. When it is due, the flag is set.
 release transfer and a head for the        Cannot meet in the sample. The head is taken at a later
-released flow (revision B)                 edge and reaches the root after the sampled cycle.
+released flow (revision B)                 edge, so it is not in the root in the sampled cycle.
 core reset against a ``backlog`` set       The reset wins: the flag reads 0 after the reset.
 (revision B)
 =========================================  ==============================================================

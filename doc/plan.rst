@@ -208,19 +208,31 @@ subtrees. Both operations go top-down, one level per cycle.
 Operation slots
 ~~~~~~~~~~~~~~~
 
-The root starts an operation every second cycle. At each slot:
+The root starts an operation every second cycle. At each slot edge:
 
-* a pop is ready when the root is valid and due and the release register is empty,
+* a pop is ready when the release register is empty and either the root is
+  valid and due, or the head waiting in the input register is due (``sched``
+  has reached its time) and earlier than the root (an empty root counts as
+  latest, and a tie keeps the root),
 * an insert is ready when a head waits in the heap's input register,
-* a ready pop wins unless the slot before was also a pop and an insert is ready,
-* otherwise a ready insert goes, else a ready pop, else nothing.
+* a ready pop goes unless the slot before was also a pop (of either kind) and
+  an insert is ready,
+* a pop takes the waiting head when that head is due and earlier than the
+  root, straight into the release register, and leaves the heap as it is.
+  Otherwise it takes the root,
+* otherwise a ready insert goes, else nothing.
 
-So when both wait they alternate, one insert and one pop every four cycles.
-A root that falls due is popped at the latest at the third slot edge after it
-and ``rel_valid`` rises at most four cycles after the root fell due (counted
-from the edge at which the registered root and scheduler time first make it
-due). Seen at the ports this is at most five edges after the edge that samples
-the ``desc_now`` value that makes the earliest held head due.
+So when an insert and a pop of the root both wait they alternate, one insert
+and one pop every four cycles. A single flow whose next head comes back in the
+cycle after each release transfer is released every four cycles as well: the
+pop at slot edge P, the transfer at P+1, the head taken at P+2 and popped
+straight at P+4. One flow can therefore be released at 19.5 Mpps at 78 MHz,
+above the 14.88 Mpps of minimum-size frames at 10GbE. A root that falls due is
+popped at the latest at the third slot edge after it and ``rel_valid`` rises at
+most four cycles after the root fell due (counted from the edge at which the
+registered root and scheduler time first make it due). Seen at the ports this
+is at most five edges after the edge that samples the ``desc_now`` value that
+makes the earliest held head due.
 
 Pipeline and bypass
 ~~~~~~~~~~~~~~~~~~~
@@ -280,18 +292,19 @@ Head input
 ``head_ready`` is high when the heap's input register is empty, the core is out
 of reset and its sweep, and the heap has room. A head with flow 0 is taken,
 counted and discarded. Any other head whose time is earlier than
-``sched - 2^17`` is raised to ``sched - 2^17`` before it enters the heap, so a
-late head leaves at once instead of reading as future. Because the compare is
-the wrap-aware one against ``sched - 2^17``, it catches a head that lies
-between 2^17 + 1 and 2^17 + 2^19 = 655,360 ticks behind ``sched``. A head
+``sched - 2^17`` is raised to ``sched - 2^17`` as the input register takes it,
+so a late head leaves at once instead of reading as future. Because the
+compare is the wrap-aware one against ``sched - 2^17``, it catches a head that
+lies between 2^17 + 1 and 2^17 + 2^19 = 655,360 ticks behind ``sched``. A head
 further back reads as later than ``sched - 2^17`` and enters unchanged.
 
 Release
 ~~~~~~~
 
-A pop loads the root's flow into the release register, which drives
-``rel_valid`` and ``rel_flow`` until ``rel_ready``. The heap exports
-``root_due`` and the release handshake to the status logic.
+A pop loads the flow of the root, or of the waiting head that it takes, into
+the release register, which drives ``rel_valid`` and ``rel_flow`` until
+``rel_ready``. The heap exports ``root_due`` and the release handshake to the
+status logic.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -661,29 +674,31 @@ head due at once as long as it lies no more than 655,360 ticks behind
 #. P1 is released at tick 262,144, Q becomes the root with ``sched`` =
    262,144, and the buffer manager returns P2 as flow 5's head with time 10.
 #. 10 lies 262,134 ticks before ``sched``, so the heap takes the head as
-   131,072. That is 394,172 ticks ahead of Q, so P2 becomes the root and is
-   due, and ``rel_valid`` for flow 5 rises within four cycles of the head
+   131,072. That is 394,172 ticks ahead of Q, so P2 is due and earlier than
+   Q, and ``rel_valid`` for flow 5 rises within four cycles of the head
    transfer.
 
 Without the raise, Q - 10 = 525,234 exceeds 2^19, so 10 would read as 523,342
 ticks after Q. P2 would sort behind Q and could not leave before it, at least
 263,100 ticks (67 ms) late.
 
-A raised head enters at ``sched - 2^17``, with ``sched`` as it stands in the
-cycle that ends at the head's transfer edge, so while it is the root ``room``
-is 0. If ``now`` advances while the raised
-head is the root, ``step`` is 0 and ``lag`` becomes 1 (one more for each
-further tick). ``overdue`` is then set, and ``desc_ready`` is low from the
-edge after the advance until the edge after the head's pop. With the release
-register empty the head is the root for two cycles and ``desc_ready`` is low
-for one or two, which can hold back one descriptor by a slot. At one tick per
-20 cycles about one raised head in ten does this. A head can also be raised
-without a stall and with reorder at 0. The age clamp and a negative jitter
-give release times down to now - 2^17 - 2047, and the order clamp keeps the
-flow's next packets there while its L is no later (the sweep raises L only
-once per pass). So ``overdue`` can be set without a stall in the base as in
-revision B, and it does not by itself show a stall. In case 6, P2 sets it if
-``now`` moves on while P2 is the root.
+A raised head takes the time ``sched - 2^17``, with ``sched`` as it stands in
+the cycle that ends at the head's transfer edge. It is due at once, so a pop
+takes it straight from the input register unless an insert goes first
+(*Operation slots*), for example because the release register is full or the
+slot before was a pop. It becomes the root only if an insert takes it, and
+while it is the root ``room`` is 0. If ``now`` advances then, ``step`` is 0 and
+``lag`` becomes 1 (one more for each further tick). ``overdue`` is then set,
+and ``desc_ready`` is low from the edge after the advance until the edge after
+the head's pop. With the release register empty such a head is the root for two
+cycles and ``desc_ready`` is low for one or two, which can hold back one
+descriptor by a slot. At one tick per 20 cycles about one such head in ten does
+this. A head can also be raised without a stall and with reorder at 0. The age
+clamp and a negative jitter give release times down to now - 2^17 - 2047, and
+the order clamp keeps the flow's next packets there while its L is no later
+(the sweep raises L only once per pass). So ``overdue`` can be set without a
+stall in the base as in revision B, and it does not by itself show a stall. In
+case 6, P2 sets it if ``now`` moves on while P2 is the root.
 
 The raise also sets how long a head may take to come back. Take a head whose
 packet was taken with ``desc_now`` at N, and let T be the release time of the
@@ -721,12 +736,13 @@ head was already waiting. The flag samples the cycle that begins at a release
 transfer edge (``rel_valid`` and ``rel_ready`` high). If ``root_due`` is high
 in that cycle, the flag is set at the edge that ends it. The root in that cycle
 is the one registered at the transfer edge, so a head inserted at that edge
-counts. It is never the entry just released, because the pop that loaded the
-release register put the next entry into the root at the same edge (or left the
-root empty when the heap held one entry), and ``rel_valid`` is low until that
-edge. An empty root is not due, so the release of the last entry leaves the
-flag as it is. A head returned for the released flow is taken at a later edge,
-so it cannot reach the root in the sampled cycle.
+counts. It is never the entry just released, because ``rel_valid`` is low until
+the edge of the pop that loaded the release register. A pop of the root put the
+next entry into the root at that edge (or left the root empty when the heap
+held one entry), and a pop straight from the input register took an entry that
+never entered the heap. An empty root is not due, so the release of the last
+entry leaves the flag as it is. A head returned for the released flow is taken
+at a later edge, so it cannot reach the root in the sampled cycle.
 
 The flag is sticky. A ring write of STATUS with bit 3 at 1 clears it, and a
 write with bit 3 at 0 leaves it. When a set and a clearing write fall in the
