@@ -26,7 +26,7 @@ First review
    * - R1
      - serious
      - A one-sided reset replays the bridge's held frame, or stops the ring while the core is held in reset.
-     - Four-phase level handshake, each reset synchronized into the other domain, either reset clears both halves, frames claimed during a core reset complete at once with error.
+     - Four-phase level handshake. Each reset clears its own domain at once and reaches the other domain through two flops on that domain's clock, which clear that domain's half of the bridge in step with its clock. Frames claimed during a core reset complete at once with error.
      - ``test=reset``
    * - R2
      - serious
@@ -46,7 +46,7 @@ First review
    * - R5
      - serious
      - A frame served by the first instance at hop 0 is claimed again by the second.
-     - Claim only hop 0 with request status. Decrement every other frame's hop.
+     - Claim only hop 0 with request status. Decrement every other frame's hop. A claimed frame leaves served or errored, also when a core reset meets it.
      - ``test=ring``
    * - R6
      - serious
@@ -176,7 +176,7 @@ run r05, and each fix is in the documents. No base RTL changed.
    * - B5
      - medium
      - A STATUS read claimed in the first clk_ring cycle after ``rst_core_n`` rises may get status 2 or be served, and no delay is given. A frame in the bridge when ``rst_core_n`` falls has no stated outcome, and the reset table and the clock section disagree on which halves of the bridge a core reset clears.
-     - Stated from the base RTL. A claimed frame gets status 2 until the node's copy of the reset is released at the second clk_ring edge after the rise (the third when the rise meets the first edge's capture window). A frame waiting in the bridge when ``rst_core_n`` falls leaves with status 2 at the next clk_ring edge. Either reset clears both halves, in the reset table as in the clock section.
+     - Stated from the base RTL. A claimed frame gets status 2 until the node's copy of the reset is released at the second clk_ring edge after the rise (the third when the rise meets the first edge's capture window). A claimed frame whose answer the node takes by the second clk_ring edge after ``rst_core_n`` falls leaves with status 1, and any other leaves with status 2 at the third. Each reset clears its own half of the bridge at once and the other half at the second edge of that half's clock, in the reset table as in the clock section.
      - ``test=reset``
    * - B6
      - low

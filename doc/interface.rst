@@ -237,7 +237,13 @@ ring frame during a core reset             A claimed frame whose answer the node
                                            in the first two clk_ring cycles after the reset ends can
                                            still get status 2 (*boryeong-drs specification*, Clocks,
                                            resets and modes).
-ring frame during a ring reset             Lost; the ring master must time out and resend.
+ring frame during a ring reset             Lost, so the ring master must time out and resend. A
+                                           register access that the core half has taken by the first
+                                           clk_core edge after ``rst_ring_n`` falls still completes (a
+                                           write acts by the second edge, a CDF write by the fourth),
+                                           and one not taken is dropped (*boryeong-drs specification*,
+                                           Clocks, resets and modes). No other register or table entry
+                                           changes.
 counter write against its own increment    The write wins: the counter reads 0 after it.
 seed write against an LFSR advance         The write wins: the draw after it starts from the written seed.
 STATUS write of 1 to ``overdue`` while     The set wins: the bit stays 1.
@@ -261,12 +267,14 @@ Each reset must be low for at least 200 ns with both clocks running.
 ``clk_ring`` may stop outside a reset. Frames in the node wait for it, and the
 core and its links run on. During ``rst_core_n`` and the sweep after it (at
 most 540 clk_core cycles), ``desc_ready`` and ``head_ready`` are low and
-``tag_valid`` and ``rel_valid`` are low. A descriptor, tag, head or release that had not completed its transfer
-when the reset began is lost. During ``rst_ring_n`` the ring ports take nothing
-and send nothing. Either reset clears both halves of the bridge between the
-ring node and the registers. A claimed ring frame met by a core reset leaves
-with status 1 or 2 (*Requests that meet*). A CDF write answered with status 2
-may already be in the table, so the ring master should write it again.
+``tag_valid`` and ``rel_valid`` are low. A descriptor, tag, head or release
+that had not completed its transfer when the reset began is lost. During
+``rst_ring_n`` the ring ports take nothing and send nothing. Each reset clears
+its own half of the bridge between the ring node and the registers at once, and
+the other half two edges of that half's clock later. A claimed ring frame met
+by a core reset leaves with status 1 or 2 (*Requests that meet*). A CDF write
+answered with status 2 may already be in the table, so the ring master should
+write it again.
 
 Integration
 -----------

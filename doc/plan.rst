@@ -344,29 +344,43 @@ clk_core   12.82 ns (78 MHz)    north edge, middle           everything but the 
 clk_ring   50 ns (20 MHz)       west edge                    ring node, ring half of the bridge
 =========  ===================  ===========================  ===================================
 
-The clocks are asynchronous. ``rst_core_n`` and ``rst_ring_n`` are asserted
-asynchronously and released through a two-flop synchronizer in their own
-domain. Each half of the bridge has its own synchronizer fed by both reset
-pins, so either reset clears both halves, request and acknowledge restart low
-together, and a reset never looks like a new request. The ring node also takes
-``rst_core_n`` through a synchronizer on clk_ring and answers every frame that
-it claims while that copy is low with status 2.
+The clocks are asynchronous. Each reset pin clears the flops of its own
+domain at once and is released there through a two-stage synchronizer. It
+reaches the other domain only through two flops on that domain's clock, which
+assert as well as release in step with that clock, two edges after the pin.
+Each half of the bridge is cleared by both pins in this way, so its flops see
+the other domain's reset change only at their own clock edges, request and
+acknowledge restart low together, and a reset never looks like a new request.
+The ring node also takes ``rst_core_n`` through two flops on clk_ring and
+answers every frame that it claims while that copy is low with status 2. A
+claimed frame never leaves as a request.
 
 ========================  ===================================================================
 reset                     effect
 ========================  ===================================================================
 ``rst_core_n`` alone      clears the core logic, the registers (to their reset values), the
-                          counters and both halves of the bridge. ``now`` and the SRAM
-                          contents stay, and both sweeps run after release. The ring node
-                          keeps running. Take e1, e2 and e3 as the clk_ring edges after the
-                          fall (each one edge later when the fall meets the capture window
-                          of the first). A claimed frame whose answer the node takes at e1
-                          or e2 leaves with status 1. Any other frame claimed before e3
-                          leaves with status 2 at e3, and a write among these may already
-                          have acted. A frame claimed at e3 or later, while the reset is
-                          held, leaves with status 2 at the next clk_ring edge.
-``rst_ring_n`` alone      clears the ring node and both halves of the bridge. Registers and
-                          traffic are untouched, and a frame in the node is lost.
+                          counters and the core half of the bridge at once. ``now`` and the
+                          SRAM contents stay, and both sweeps run after release. The ring
+                          node keeps running. Take e1, e2 and e3 as the clk_ring edges after
+                          the fall (each one edge later when the fall meets the capture
+                          window of the first). The node's copy of the reset and the ring
+                          half of the bridge are cleared after e2. A claimed frame whose
+                          answer the node takes at e1 or e2 (the core had raised its
+                          acknowledge before the fall) leaves with status 1 and intact
+                          data. Any other frame claimed before e3 leaves with status 2 at
+                          e3 (``ring_out_valid`` high after e3), within three ring periods
+                          of the fall (four in the capture-window case), and a write among
+                          these may already have acted. A frame claimed at e3 or later,
+                          while the reset is held, leaves with status 2 at the next clk_ring
+                          edge. No frame is sent on as a request.
+``rst_ring_n`` alone      clears the ring node and the ring half of the bridge at once, so a
+                          frame in the node is lost. Take c1 to c4 as the clk_core edges
+                          after the fall (each one edge later when the fall meets the
+                          capture window of the first). The core half of the bridge is
+                          cleared after c2. A register access that it has taken by c1
+                          completes whole (a write acts by c2, a CDF write by c4), although
+                          its frame is lost with the node. One not taken is dropped. No other
+                          register or table entry changes, and traffic is untouched.
 both                      both of the above
 ========================  ===================================================================
 
