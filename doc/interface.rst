@@ -124,7 +124,8 @@ address        name              access  reset        content
                                                       stepping)
 0x0001         STATUS            mixed   0            bit 0 ``init`` (RO, sweep running); bit 1
                                                       ``overdue`` (W1C, sticky, heap lag seen); bit 2
-                                                      ``root_due`` (RO, live, root valid and due); bit 3
+                                                      ``root_due`` (RO, live, root valid and due, or a
+                                                      head that leaves straight waits); bit 3
                                                       ``backlog`` (revision B, below); 31:4 reserved
 0x0002         SEED_DELAY        RW      0x2545F491   delay LFSR state; reads give the live state
 0x0003         SEED_JITTER       RW      0x9E3779B9   jitter LFSR state; reads give the live state
@@ -222,9 +223,9 @@ two packets of one flow, 4 cycles apart    The second sees the first's n and t' 
 sweep against a packet of the same flow    The packet wins. The sweep leaves that entry until its
                                            next pass.
 insert against pop                         Slot order as in the specification's *Operation slots*:
-                                           they alternate when both wait. A pop takes a waiting head
-                                           that is due and earlier than the root straight from the
-                                           input register.
+                                           they alternate when both wait. A pop takes a head straight
+                                           from the input register when the register took it at a slot
+                                           edge and it is due, not raised and earlier than the root.
 head and release for one flow together     Cannot happen: a flow has at most one head in the block.
 ring frame during a core reset             A claimed frame whose answer the node takes by the second
                                            clk_ring edge after ``rst_core_n`` falls leaves with status 1.

@@ -211,16 +211,21 @@ Operation slots
 The root starts an operation every second cycle. At each slot edge:
 
 * a pop is ready when the release register is empty and either the root is
-  valid and due, or the head waiting in the input register is due (``sched``
-  has reached its time) and earlier than the root (an empty root counts as
-  latest, and a tie keeps the root),
+  valid and due, or the head in the input register can leave straight,
 * an insert is ready when a head waits in the heap's input register,
 * a ready pop goes unless the slot before was also a pop (of either kind) and
   an insert is ready,
-* a pop takes the waiting head when that head is due and earlier than the
-  root, straight into the release register, and leaves the heap as it is.
-  Otherwise it takes the root,
+* a pop takes the waiting head when it can leave straight, into the release
+  register, and leaves the heap as it is. Otherwise it takes the root,
 * otherwise a ready insert goes, else nothing.
+
+A head can leave straight when the input register took it at a slot edge, it
+was not raised (*Head input*), it is due (``sched`` has reached its time) and
+it is earlier than the root (an empty root counts as latest, and a tie keeps
+the root). Such a head counts as entering at its take edge, so it leaves two
+edges later at the earliest, as an insert at that edge and a pop would have it.
+A head taken between slot edges is inserted at the next one, and a raised head
+always enters, so that its lag is seen (*Reorder*).
 
 So when an insert and a pop of the root both wait they alternate, one insert
 and one pop every four cycles. A single flow whose next head comes back in the
@@ -270,9 +275,11 @@ The due check does not use ``now`` directly. The heap keeps a scheduler time
   ``step = min(total, room)``: ``sched = sched + step``, ``lag = total - step``.
 
 The root is due when ``sched - root_time`` (20-bit, signed) is zero or
-positive. ``root_due``, which starts a pop and drives STATUS bit 2 and the
-backlog flag, is high when the root is valid (flow not 0) and due. An empty
-root is never due, whatever its time field holds. While the root is no more
+positive. The root starts a pop when it is valid (flow not 0) and due. An
+empty root is never due, whatever its time field holds. ``root_due``, which
+drives STATUS bit 2 and the backlog flag, is high when the root is valid and
+due or when the head in the input register can leave straight (*Operation
+slots*). While the root is no more
 than 2^17 ticks overdue, sched equals now. Once it is, sched stops at root +
 2^17 and the lag grows. Every later head already held is then compared against
 a time that never leads the root by more than 2^17, so it stays due or future
@@ -303,8 +310,8 @@ Release
 
 A pop loads the flow of the root, or of the waiting head that it takes, into
 the release register, which drives ``rel_valid`` and ``rel_flow`` until
-``rel_ready``. The heap exports ``root_due`` and the release handshake to the
-status logic.
+``rel_ready``. The heap exports ``root_due``, which counts a head that can
+leave straight as the root, and the release handshake to the status logic.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -688,26 +695,23 @@ head due at once as long as it lies no more than 655,360 ticks behind
 #. P1 is released at tick 262,144, Q becomes the root with ``sched`` =
    262,144, and the buffer manager returns P2 as flow 5's head with time 10.
 #. 10 lies 262,134 ticks before ``sched``, so the heap takes the head as
-   131,072. That is 394,172 ticks ahead of Q, so P2 is due and earlier than
-   Q, and ``rel_valid`` for flow 5 rises within four cycles of the head
+   131,072. That is 394,172 ticks ahead of Q, so P2 becomes the root and is
+   due, and ``rel_valid`` for flow 5 rises within four cycles of the head
    transfer.
 
 Without the raise, Q - 10 = 525,234 exceeds 2^19, so 10 would read as 523,342
 ticks after Q. P2 would sort behind Q and could not leave before it, at least
 263,100 ticks (67 ms) late.
 
-A raised head takes the time ``sched - 2^17``, with ``sched`` as it stands in
-the cycle that ends at the head's transfer edge. It is due at once, so a pop
-takes it straight from the input register unless an insert goes first
-(*Operation slots*), for example because the release register is full or the
-slot before was a pop. It becomes the root only if an insert takes it, and
-while it is the root ``room`` is 0. If ``now`` advances then, ``step`` is 0 and
+A raised head enters at ``sched - 2^17``, with ``sched`` as it stands in the
+cycle that ends at the head's transfer edge, so while it is the root ``room``
+is 0. If ``now`` advances while the raised head is the root, ``step`` is 0 and
 ``lag`` becomes 1 (one more for each further tick). ``overdue`` is then set,
 and ``desc_ready`` is low from the edge after the advance until the edge after
-the head's pop. With the release register empty such a head is the root for two
+the head's pop. With the release register empty the head is the root for two
 cycles and ``desc_ready`` is low for one or two, which can hold back one
-descriptor by a slot. At one tick per 20 cycles about one such head in ten does
-this. A head can also be raised without a stall and with reorder at 0. The age
+descriptor by a slot. At one tick per 20 cycles about one raised head in ten
+does this. A head can also be raised without a stall and with reorder at 0. The age
 clamp and a negative jitter give release times down to now - 2^17 - 2047, and
 the order clamp keeps the flow's next packets there while its L is no later
 (the sweep raises L only once per pass). So ``overdue`` can be set without a
@@ -750,13 +754,14 @@ head was already waiting. The flag samples the cycle that begins at a release
 transfer edge (``rel_valid`` and ``rel_ready`` high). If ``root_due`` is high
 in that cycle, the flag is set at the edge that ends it. The root in that cycle
 is the one registered at the transfer edge, so a head inserted at that edge
-counts. It is never the entry just released, because ``rel_valid`` is low until
-the edge of the pop that loaded the release register. A pop of the root put the
-next entry into the root at that edge (or left the root empty when the heap
-held one entry), and a pop straight from the input register took an entry that
-never entered the heap. An empty root is not due, so the release of the last
-entry leaves the flag as it is. A head returned for the released flow is taken
-at a later edge, so it cannot reach the root in the sampled cycle.
+counts, and so does a head that the input register holds and that can leave
+straight. It is never the entry just released, because ``rel_valid`` is low
+until the edge of the pop that loaded the release register. A pop of the root
+put the next entry into the root at that edge (or left the root empty when the
+heap held one entry), and a straight pop emptied the input register. An empty
+root is not due, so the release of the last entry leaves the flag as it is. A
+head returned for the released flow is taken at a later edge, so it cannot be
+counted in the sampled cycle.
 
 The flag is sticky. A ring write of STATUS with bit 3 at 1 clears it, and a
 write with bit 3 at 0 leaves it. When a set and a clearing write fall in the
