@@ -754,9 +754,9 @@ module drs_tb;
       if (status == FRAME_SERVED && kind == 1 && response[31:0] != cdf_value)
         fail($sformatf("CDF[%0d] read as %h, holds %h", RESET_ROW, response[31:0], cdf_value));
       if (status == FRAME_SERVED && kind == 2) cdf_value = written;
-      // The node takes the answer one ring edge before ring_out_valid shows it. A core
-      // reset that falls before that edge must turn the claimed frame into an error.
-      if (which == 1 && status != FRAME_ERROR && fell < u_ring.result_shown[id] - RING_PERIOD)
+      // The core reset reaches the node through a synchronizer on clk_ring, so the node can
+      // still take an answer that the core gave before the fall. Any later frame is an error.
+      if (which == 1 && status != FRAME_ERROR && fell < u_ring.result_shown[id] - 4 * RING_PERIOD)
         fail($sformatf("frame came back with status %0d although the core reset fell %0.1f ns before it was sent on",
                        status, u_ring.result_shown[id] - fell));
     end
@@ -883,7 +883,7 @@ module drs_tb;
     u_ring.wait_result(id, 20, response, lost);
     if (lost || response[49:48] != FRAME_ERROR)
       fail($sformatf("flow-state read pending at a core reset came back as %h", response));
-    else if (u_ring.result_shown[id] - fell > 3 * RING_PERIOD)
+    else if (u_ring.result_shown[id] - fell > 5 * RING_PERIOD)
       fail($sformatf("flow-state read pending at a core reset took %0.1f ns to come back", u_ring.result_shown[id] - fell));
 
     // The reset dropped that read, so the next access is served at once.
