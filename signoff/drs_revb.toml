@@ -54,6 +54,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched into eight chains after global placement. The RTL ties scan_out low."
 
+# a single flow at line rate, in a bench of its own beside the locked one
+[[extra_bench]]
+top = "drs_line_rate_tb"
+files = ["tests/drs_line_rate_tb.sv"]
+plusargs = ["+test=one_flow", "+test=two_flows"]
+
 [power]
 mode = "func"
 workload = "test=workload"
