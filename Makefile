@@ -8,7 +8,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all kit synth floorplan place ci-flow equiv equiv-synth equiv-flow early check-floorplan \
-	picture ci clean cts route gds views signoff signoff-revb release check-spares check-clocks scan-shift reset-x own-checks FORCE
+	picture ci clean cts route gds views signoff signoff-revb release check-spares check-clocks scan-shift reset-x reset-race own-checks FORCE
 
 BUILD ?= build
 # Sign-off runs may take more jobs than the flow, whose thread count its results depend on.
@@ -279,6 +279,10 @@ reset-x:
 	tools/reset_x.sh
 	tools/reset_x.sh --bad
 
+# The bad input is the RTL before d51da3e, which fails 15 of the 17 cases.
+reset-race:
+	tools/reset_race.sh
+
 # Clock trees at every corner and mode; the tight limit of the bad input must fail.
 check-clocks: $(VIEW_FILES)
 	@mkdir -p $(LOGS)
@@ -296,7 +300,7 @@ check-clocks: $(VIEW_FILES)
 	echo "clocks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-own-checks: check-floorplan check-spares check-clocks scan-shift reset-x
+own-checks: check-floorplan check-spares check-clocks scan-shift reset-x reset-race
 
 # whole sign-off of the base, then its own checks and chain order, then the same for revision B with
 # its proofs and XOR, then for D4 and F85 with their proofs, and last the check that the base is

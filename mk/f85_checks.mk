@@ -1,6 +1,6 @@
 # Derivative F85: GDS, hand-off views, proof, own checks and sign-off
 
-.PHONY: f85-equiv f85-own-checks f85-check-floorplan f85-check-spares f85-check-clocks f85-scan-shift f85-reset-x signoff-f85
+.PHONY: f85-equiv f85-own-checks f85-check-floorplan f85-check-spares f85-check-clocks f85-scan-shift f85-reset-x f85-reset-race signoff-f85
 
 # GDS, by the base's merge with F85's DEF
 F85_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --def $(F85)/final.def --top $(TOP) --map $(LAYER_MAP) \
@@ -80,7 +80,7 @@ $(F85)/equiv/final.txt: $(F85)/equiv/final.stamp $(F85)/equiv/synth.txt
 f85-equiv: $(F85)/equiv/synth.txt $(F85)/equiv/final.txt
 	@cat $^
 
-# own checks: the base's five on F85, each with its bad input
+# own checks: the base's six on F85
 F85_SETTINGS = $(F85_TREE)/flow/settings.tcl
 F85_BAD := $(F85)/own_bad_input
 
@@ -159,7 +159,10 @@ f85-reset-x: $(F85)/design.json
 	RESET_X_WORK=$(F85)/reset_x SIM_THREADS=$(SIM_THREADS) tools/reset_x.sh --design $<
 	RESET_X_WORK=$(F85)/reset_x SIM_THREADS=$(SIM_THREADS) tools/reset_x.sh --design $< --bad
 
-F85_OWN_CHECKS := f85-check-floorplan f85-check-spares f85-check-clocks f85-scan-shift f85-reset-x
+f85-reset-race: $(F85)/design.json
+	RESET_RACE_WORK=$(F85)/reset_race SIM_THREADS=$(SIM_THREADS) tools/reset_race.sh --design $<
+
+F85_OWN_CHECKS := f85-check-floorplan f85-check-spares f85-check-clocks f85-scan-shift f85-reset-x f85-reset-race
 
 f85-own-checks:
 	@failed=""; passed=0; \

@@ -1,6 +1,6 @@
 # Derivative D4: GDS, hand-off views, proof, own checks and sign-off
 
-.PHONY: p4-equiv p4-own-checks p4-check-floorplan p4-check-spares p4-check-clocks p4-scan-shift p4-reset-x signoff-p4
+.PHONY: p4-equiv p4-own-checks p4-check-floorplan p4-check-spares p4-check-clocks p4-scan-shift p4-reset-x p4-reset-race signoff-p4
 
 # GDS, by the base's merge with D4's DEF
 P4_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --def $(P4)/final.def --top $(TOP) --map $(LAYER_MAP) \
@@ -80,7 +80,7 @@ $(P4)/equiv/final.txt: $(P4)/equiv/final.stamp $(P4)/equiv/synth.txt
 p4-equiv: $(P4)/equiv/synth.txt $(P4)/equiv/final.txt
 	@cat $^
 
-# own checks: the base's five on D4, each with its bad input
+# own checks: the base's six on D4
 P4_SETTINGS = $(P4_TREE)/flow/settings.tcl
 P4_BAD := $(P4)/own_bad_input
 
@@ -146,7 +146,10 @@ p4-reset-x: $(P4)/design.json
 	RESET_X_WORK=$(P4)/reset_x SIM_THREADS=$(SIM_THREADS) tools/reset_x.sh --design $<
 	RESET_X_WORK=$(P4)/reset_x SIM_THREADS=$(SIM_THREADS) tools/reset_x.sh --design $< --bad
 
-P4_OWN_CHECKS := p4-check-floorplan p4-check-spares p4-check-clocks p4-scan-shift p4-reset-x
+p4-reset-race: $(P4)/design.json
+	RESET_RACE_WORK=$(P4)/reset_race SIM_THREADS=$(SIM_THREADS) tools/reset_race.sh --design $<
+
+P4_OWN_CHECKS := p4-check-floorplan p4-check-spares p4-check-clocks p4-scan-shift p4-reset-x p4-reset-race
 
 p4-own-checks:
 	@failed=""; passed=0; \

@@ -1,6 +1,6 @@
-# Revision B's own checks: the base's five on the respin, each with its bad input
+# Revision B's own checks: the base's six on the respin
 
-.PHONY: revb-own-checks revb-check-floorplan revb-check-spares revb-check-clocks revb-scan-shift revb-reset-x
+.PHONY: revb-own-checks revb-check-floorplan revb-check-spares revb-check-clocks revb-scan-shift revb-reset-x revb-reset-race
 
 REVB_OWN := $(BUILD)/revb
 REVB_OWN_LOGS := $(REVB_OWN)/logs
@@ -100,8 +100,12 @@ revb-reset-x: $(REVB_OWN)/design.json
 	RESET_X_WORK=$(REVB_OWN)/reset_x SIM_THREADS=$(SIM_THREADS) tools/reset_x.sh --design $<
 	RESET_X_WORK=$(REVB_OWN)/reset_x SIM_THREADS=$(SIM_THREADS) tools/reset_x.sh --design $< --bad
 
+# reset races in four states, on the patched RTL
+revb-reset-race: $(REVB_OWN)/design.json
+	RESET_RACE_WORK=$(REVB_OWN)/reset_race SIM_THREADS=$(SIM_THREADS) tools/reset_race.sh --design $<
+
 # Every check runs, so that one failure still lets the others report.
-REVB_OWN_CHECKS := revb-check-floorplan revb-check-spares revb-check-clocks revb-scan-shift revb-reset-x
+REVB_OWN_CHECKS := revb-check-floorplan revb-check-spares revb-check-clocks revb-scan-shift revb-reset-x revb-reset-race
 
 revb-own-checks:
 	@failed=""; passed=0; \
