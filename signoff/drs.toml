@@ -35,7 +35,7 @@ reason = "The kit's SRAM view limits the address and mask pins to 0.04 ns, which
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "outside pins, asserted at any time and released through a two-stage reset synchronizer in each domain"
+reason = "outside pins, asserted at any time. Each pin clears its own domain at once and is released there through a two-stage reset synchronizer. It reaches the other domain (the ring node's view of the core reset, and each half of the register bridge) only through two flops on that domain's clock, which assert it as well as release it in step with that clock, so no flop of a running domain captures a reset edge of the other."
 
 [[crossing]]
 scheme = "synchroniser"
