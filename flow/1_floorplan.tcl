@@ -158,16 +158,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Soft blockages
-# The north row's gaps carry the west-face pins of the macros, and the outer half of
-# each south channel carries the outer-face read buses up to the band, so both stay
-# free of logic in global placement.
+# The north row's gaps carry the west-face pins of the macros, and each south channel
+# carries the outer-face read buses up to the band, so both stay free of logic in global
+# placement (the south channels over the share of their height that the settings give).
 proc box_of {key} { return [dict get $::macro_boxes $key] }
 foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
   set left [expr {[lindex [box_of $west] 2] + $macro_halo}]
   set right [expr {[lindex [box_of $east] 0] - $macro_halo}]
   create_blockage -region [list $left $north_bottom $right $north_top] -soft
 }
-set south_middle [expr {$south_top - $height_2k / 2}]
+set south_middle [expr {$south_top - $height_2k * (1.0 - $south_channel_free)}]
 foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
   set left [expr {[lindex [box_of $west] 2] + $macro_halo}]
   set right [expr {[lindex [box_of $east] 0] - $macro_halo}]

@@ -117,18 +117,52 @@ proc nearest {x y} {
   }
   return $best
 }
+# Later stages move flops by a few um, so the clusters are placed for a shorter reach.
+set placed_reach [expr {$spare_reach - $spare_reach_margin}]
 set worst 0.0
 foreach flop $flops {
   lassign [centre $flop] x y
   set distance [nearest $x $y]
-  if {$distance > $spare_reach} {
+  if {$distance > $placed_reach} {
     set point [free_point $x $y]
-    if {$point eq "" || ![add_point {*}$point] || [nearest $x $y] > $spare_reach} {
+    if {$point eq "" || ![add_point {*}$point] || [nearest $x $y] > $placed_reach} {
       lappend points [list $x $y]
     }
     set distance [nearest $x $y]
   }
   set worst [expr {max($worst, $distance)}]
+}
+
+# Respin: one more cluster beside each group of flops that a planned respin takes its inputs from,
+# at the free point off the grid nearest the group's centre
+set half [expr {$spare_pitch / 2}]
+foreach pattern $spare_respin_groups {
+  set members {}
+  foreach flop $flops {
+    if {[regexp $pattern [$flop getName]]} {
+      lappend members [centre $flop]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "spares: no flop matches the respin group $pattern"
+  }
+  set cx [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+  set placed 0
+  foreach step {0.0 0.5 1.0 1.5 2.0} {
+    foreach dx {0 -1 1} {
+      foreach dy {0 -1 1} {
+        set point [free_point [expr {$cx + $dx * $step * $half}] [expr {$cy + $dy * $step * $half}]]
+        if {!$placed && $point ne "" && [add_point {*}$point]} {
+          set placed 1
+          puts [format "spares: respin cluster at %.0f %.0f for %d flops of %s" {*}$point [llength $members] $pattern]
+        }
+      }
+    }
+  }
+  if {!$placed} {
+    error "spares: no free point beside the respin group $pattern"
+  }
 }
 
 # Contents: an inverter, a mux, a tie and a flop in each, and two-input gates up to the share
@@ -140,7 +174,9 @@ set clusters [llength $points]
 set fixed_area [expr {[area_of $spare_inverter] + [area_of $spare_mux] + [area_of $spare_tie] + [area_of $spare_flop]}]
 # The gates are taken in the listed order, and the count whose cluster area comes nearest the
 # budget wins, two at least.
-set budget [expr {$spare_share * $spare_area_growth * $cell_area / $clusters}]
+# The grid's clusters share the budget, and those added for reach or a respin come on top, so that
+# a cluster more or less does not change what every cluster holds.
+set budget [expr {$spare_share * $spare_area_growth * $cell_area / $grid_points}]
 set gate_count 2
 set best_error 1e9
 set area $fixed_area
@@ -219,7 +255,7 @@ foreach point $points {
 }
 global_connect
 
-puts [format "spares: %d clusters (%d on the %.0f um grid, %d added for reach), %d cells each" \
+puts [format "spares: %d clusters (%d on the %.0f um grid, %d added for reach or a respin), %d cells each" \
   $clusters $grid_points $spare_pitch [expr {$clusters - $grid_points}] [expr {[llength $contents] + 1}]]
 puts [format "spares: %d cells, %.0f um2, %.2f%% of %.0f um2 of cells" \
   $spare_cells $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]

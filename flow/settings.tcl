@@ -91,6 +91,11 @@ set south_row {l6 l7 l8 l9}
 set south_orient MX
 set south_start 1500.0
 set south_gap 100.0
+# Share of each south channel's height kept free of logic in global placement. On release 1.4's
+# base, with the outer half free, global route overflowed by one track at the mouths of the L6 to
+# L7 and L7 to L8 channels, where repair had packed buffers up to the band, as on F85's first
+# layout, and F85's fix of the whole height serves here too.
+set south_channel_free 1.0
 set east_reserve 300.0
 
 # Each macro is found among the SRAMs by a pattern on its instance name, whichever
@@ -179,6 +184,19 @@ set sync_modules {drs_sync drs_reset_sync}
 set spare_prefix spare_
 set spare_pitch 140.0
 set spare_reach 150.0
+# Stage 5 placed every flop of release 1.4's first base within 149.9 um of a cluster, and the
+# routed block had one at 150.2 um.
+set spare_reach_margin 4.0
+# Revision B's patches take most of their inputs from these flops in the register unit and the
+# jitter unit's profile select. On release 1.4's first base the register unit had six clusters
+# beside it, and the reorder and backlog steps ran out of spare gates there: the backlog step
+# missed setup by 0.9 to 2.0 ns, and slew by up to 0.6 ns where no free repeater was left within
+# reach.
+set spare_respin_groups {
+  {^u_regs\.g_profile.*\.word\\\[20\\\]}
+  {^u_regs\.overdue_seen}
+  {^u_jitter\.previous_profile}
+}
 set spare_share 0.03
 # The share counts against the final cell area, but the clusters are sized on the cell area
 # after scan stitching. The final area was 1.17 times that in run r03 (365,312 against

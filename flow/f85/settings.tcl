@@ -17,3 +17,7 @@ set port_register_window 0.353
 # base keeps the outer half): the first F85 layout packed the channel between L7 and L8 with
 # repair buffers up to its mouth, where one gcell at L8's upper west corner overflowed on met1.
 set south_channel_free 1.0
+
+# Spares
+# No respin is planned on this layout, so it takes no clusters for one.
+set spare_respin_groups {}

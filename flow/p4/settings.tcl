@@ -20,3 +20,8 @@ set macro_patterns {
 # reserve short of the core's east edge.
 set south_start {}
 
+# Spares
+# No respin is planned on this layout, so it takes no clusters for one.
+set spare_respin_groups {}
+# D4 keeps the outer half of each south channel free, as laid out.
+set south_channel_free 0.5
