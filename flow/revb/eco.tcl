@@ -53,9 +53,11 @@ set repeater_pairs {
   {sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1} {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__inv_1}
   {sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nand2_1} {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__nand2_1}
 }
-set pair_penalty 150.0
-# A mux2 serves as a repeater first, since later logic wants the and2 and or2 gates more.
-set repeater_penalty {sky130_fd_sc_hd__and2_1 60.0 sky130_fd_sc_hd__or2_1 60.0}
+# On the base of release 1.4 a mux2_1 repeater stage took 1.06 to 1.29 ns at ss, an and2_1 or
+# or2_1 0.64 to 0.97 ns and a nor2_1 and inv_1 pair 0.75 ns, so a pair counts only a little
+# further away than a single gate, and a mux2 as far as an and2 or or2.
+set pair_penalty 40.0
+set repeater_penalty {sky130_fd_sc_hd__and2_1 60.0 sky130_fd_sc_hd__or2_1 60.0 sky130_fd_sc_hd__mux2_1 60.0}
 
 # Spare map
 set channel [open $::env(DRS_ECO_SPARES)]
@@ -405,10 +407,12 @@ foreach move $moves {
 # worse of its two sides has the most time to spare: its D, by the arrivals of the existing
 # inputs of its cone, against the capture edge; its Q, by its launch, against the time by which
 # each moved load or new flop that it reaches wants it. The estimate counts a stage a gate, and a
-# repeater stage a hop of wire.
-set stage_delay 0.6
+# repeater stage a hop of wire. The spare gates are small: on the base of release 1.4 the reorder
+# step's mux2_1 stages took 1.06 to 1.29 ns a hop of 150 to 190 um at ss, and the first estimate
+# of 0.6 ns a gate and 0.8 ns a hop put its flop 1.2 mm from the select, 4.9 ns short at D.
+set stage_delay 1.0
 set hop_span 150.0
-set hop_delay 0.8
+set hop_delay 1.1
 set clock_to_q 0.8
 set setup_allowance 1.0
 set place_margin 1.5
