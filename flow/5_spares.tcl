@@ -172,10 +172,9 @@ proc area_of {master_name} {
 }
 set clusters [llength $points]
 set fixed_area [expr {[area_of $spare_inverter] + [area_of $spare_mux] + [area_of $spare_tie] + [area_of $spare_flop]}]
-# The gates are taken in the listed order, and the count whose cluster area comes nearest the
-# budget wins, two at least.
 # The grid's clusters share the budget, and those added for reach or a respin come on top, so that
-# a cluster more or less does not change what every cluster holds.
+# a cluster more or less does not change what every cluster holds. The gates are taken in the
+# listed order, and the count whose cluster area comes nearest the budget wins, two at least.
 set budget [expr {$spare_share * $spare_area_growth * $cell_area / $grid_points}]
 set gate_count 2
 set best_error 1e9
