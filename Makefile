@@ -303,9 +303,8 @@ check-clocks: $(VIEW_FILES)
 own-checks: check-floorplan check-spares check-clocks scan-shift reset-x reset-race
 
 # whole sign-off of the base, then its own checks and chain order, then the same for revision B with
-# its proofs and XOR, then for D4 and F85 with their proofs, and last the check that the base is
-# release 1.0's, D4 release 1.1's, revision B release 1.2's and its backlog step release 1.0's
-# revision B, and F85 release 1.3's once that is recorded
+# its proofs and XOR, then for D4 and F85 with their proofs, and last the check that all four are
+# release 1.4's
 signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	@status=0; \
 	signoff run signoff/drs.toml --out $(BUILD)/signoff/drs -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -315,7 +314,7 @@ signoff: $(OUT)/synth.v $(OUT)/final.def $(OUT)/final.gds $(VIEW_FILES)
 	$(MAKE) signoff-p4 || status=1; \
 	$(MAKE) signoff-f85 || status=1; \
 	$(MAKE) release-hashes || status=1; \
-	echo "signoff: $$([ $$status = 0 ] && echo "no run or check failed; each verdict is above, and an open item, if any, stands in signoff/pending" || echo "a run or check failed")"; \
+	echo "signoff: $$([ $$status = 0 ] && echo "no run or check failed; each verdict is above" || echo "a run or check failed")"; \
 	exit $$status
 
 signoff-revb: revb-route revb-gds revb-views

@@ -30,8 +30,8 @@ REVB_PATCH_OPTIONS := --liberty $(CELL_LIB) --hold scan_en=0 --ignore 'scan_out*
 REVB_ECO_INPUTS = flow/revb/eco.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(KIT_LIBS) $(KIT_LEFS) $(KIT_CELL_LEF)
 
 # step, net stem, database patched, its netlist, its spare map, synthesized patched RTL
-# The reorder and backlog steps are release 1.0's, so the backlog step's DEF is release 1.0's
-# revision B, which the release check compares and the scan checks take as their bad input.
+# The backlog step's result has its three new flops on no chain, so the scan checks take it as
+# their bad input.
 define revb_step
 $(REVB)/$(1).patch.stamp: $(4) $(5) $(6) FORCE
 	$$(call stamp,$(4) $(5) $(6) scripts/eco_patch.py $(CELL_LIB),eco_patch $(2) $(REVB_PATCH_OPTIONS))

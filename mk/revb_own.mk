@@ -19,17 +19,16 @@ $(REVB_OWN)/backlog_unfilled.def: $(REVB_OWN)/backlog.def
 	mv $@.new $@
 
 # The chain walk passes the used spare flops and the stitch's delay gates and exempts only the
-# unused spare flops, so release 1.0's revision B (the backlog step's result, which the release
-# check holds to release 1.0's DEF), whose three flops are on no chain, fails it.
+# unused spare flops, so the backlog step's result, whose three flops are on no chain, fails it.
 revb-check-floorplan: $(REVB_OWN)/final_unfilled.def $(REVB_OWN)/backlog_unfilled.def
 	@mkdir -p $(REVB_OWN_LOGS)
 	python3 scripts/check_floorplan.py $< --spare-map $(REVB_OWN)/final_spares.csv
-	@log=$(REVB_OWN_LOGS)/floorplan_release_1.0.log; \
+	@log=$(REVB_OWN_LOGS)/floorplan_backlog_step.log; \
 	if python3 scripts/check_floorplan.py $(REVB_OWN)/backlog_unfilled.def --spare-map $(REVB_OWN)/backlog_spares.csv > $$log 2>&1; then \
-		echo "FAIL revb floorplan check: release 1.0's revision B passed the chain walk"; exit 1; fi; \
-	grep -q '^FAIL scan chains' $$log || { echo "FAIL revb floorplan check: release 1.0's revision B did not fail the chain walk, see $$log"; exit 1; }; \
+		echo "FAIL revb floorplan check: the backlog step's result passed the chain walk"; exit 1; fi; \
+	grep -q '^FAIL scan chains' $$log || { echo "FAIL revb floorplan check: the backlog step's result did not fail the chain walk, see $$log"; exit 1; }; \
 	grep '^FAIL scan chains' $$log
-	@echo "revb floorplan check: release 1.0's revision B fails the chain walk, as it must"
+	@echo "revb floorplan check: the backlog step's result fails the chain walk, as it must"
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_faults.def > $(REVB_OWN_LOGS)/floorplan_bad_input.log 2>&1; then \
 		echo "FAIL revb floorplan check: passed tests/cases/floorplan_faults.def"; exit 1; fi
 	@grep -q 'floorplan check: 6 failed' $(REVB_OWN_LOGS)/floorplan_bad_input.log || \
@@ -43,16 +42,12 @@ $(REVB_OWN_BAD)/spares_half_used.csv: $(REVB_OWN)/final_spares.csv
 	@mkdir -p $(@D)
 	awk -F, 'NR > 1 && $$1 % 2 == 0 && $$6 == "" {$$0 = $$0 "marked for the test"} {print}' $< > $@
 
-# The unused spare flops must reach every flop as well. Revision B keeps release 1.0's choice of
-# spare flops, so its figure stands in signoff/pending, which leaves the item open up to the
-# figure given there. The half-used map must still fail it.
-REVB_REACH_PENDING := --pending signoff/pending drs_revb-spare-reach
-
-revb-check-spares: $(REVB_OWN)/final.def $(REVB_OWN)/final_spares.csv $(REVB_OWN_BAD)/spares_half_used.csv signoff/pending
+# The unused spare flops must reach every flop as well, and the half-used map must fail it.
+revb-check-spares: $(REVB_OWN)/final.def $(REVB_OWN)/final_spares.csv $(REVB_OWN_BAD)/spares_half_used.csv
 	@mkdir -p $(REVB_OWN_LOGS)
-	python3 scripts/check_spares.py $< --spare-map $(REVB_OWN)/final_spares.csv --flop-reach $(REVB_REACH_PENDING)
+	python3 scripts/check_spares.py $< --spare-map $(REVB_OWN)/final_spares.csv --flop-reach
 	@log=$(REVB_OWN_LOGS)/spares_bad_input.log; \
-	if python3 scripts/check_spares.py $< --spare-map $(REVB_OWN_BAD)/spares_half_used.csv --flop-reach $(REVB_REACH_PENDING) > $$log 2>&1; then \
+	if python3 scripts/check_spares.py $< --spare-map $(REVB_OWN_BAD)/spares_half_used.csv --flop-reach > $$log 2>&1; then \
 		echo "FAIL revb spares: passed $(REVB_OWN_BAD)/spares_half_used.csv"; exit 1; fi; \
 	grep -q '^FAIL share' $$log && grep -q '^FAIL reach' $$log && grep -q '^FAIL spare flop reach' $$log || \
 		{ echo "FAIL revb spares: the half-used map did not fail the share, the reach and the spare flop reach, see $$log"; exit 1; }
@@ -88,12 +83,12 @@ revb-scan-shift: $(REVB_OWN)/final.v $(REVB_OWN)/reports/chains.rpt $(REVB_OWN)/
 	SCAN_WORK=$(REVB_OWN)/scan_shift SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh $(REVB_OWN_SCAN)
 	SCAN_WORK=$(REVB_OWN)/scan_shift SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh --cut 3 $(REVB_OWN_SCAN)
 	@mkdir -p $(REVB_OWN_LOGS)
-	@log=$(REVB_OWN_LOGS)/scan_shift_release_1.0.log; \
-	if SCAN_WORK=$(REVB_OWN)/scan_shift_release_1.0 SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh --netlist $(REVB_OWN)/backlog.v \
-		$(REVB_OWN_CHAINS) > $$log 2>&1; then echo "FAIL revb scan shift: release 1.0's revision B passed"; exit 1; fi; \
-	grep -q '^scan_shift: FAIL' $$log || { echo "FAIL revb scan shift: release 1.0's revision B gave no failing verdict, see $$log"; exit 1; }; \
+	@log=$(REVB_OWN_LOGS)/scan_shift_backlog_step.log; \
+	if SCAN_WORK=$(REVB_OWN)/scan_shift_backlog_step SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh --netlist $(REVB_OWN)/backlog.v \
+		$(REVB_OWN_CHAINS) > $$log 2>&1; then echo "FAIL revb scan shift: the backlog step's result passed"; exit 1; fi; \
+	grep -q '^scan_shift: FAIL' $$log || { echo "FAIL revb scan shift: the backlog step's result gave no failing verdict, see $$log"; exit 1; }; \
 	grep '^scan_shift: FAIL' $$log
-	@echo "revb scan shift: release 1.0's revision B fails at revision B's chain lengths, as it must"
+	@echo "revb scan shift: the backlog step's result fails at revision B's chain lengths, as it must"
 
 # reset in four states, on the patched RTL
 revb-reset-x: $(REVB_OWN)/design.json
