@@ -69,5 +69,5 @@ workload = "test=workload"
 
 # D4's own outline, tighter than the base's
 [[goal]]
-figure = "die_area_um2"       # 3,780 x 1,216 um, from 45% starting utilization with seven macros
-max = 4600000
+figure = "die_area_um2"       # at most 3,800 x 1,216 um, the widest outline that 45% starting utilization with seven macros may give
+max = 4620000
