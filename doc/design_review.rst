@@ -421,8 +421,8 @@ are the review's lesser points.
    * - S-3
      - high
      - "Every flop on a chain" either fails on revision B's 172 unused spare flops or, with all spares exempt by name, lets release 1.0's three unscanned flops pass.
-     - Only spare flops with an empty used column are exempt. Revision B's chain report and order are written from its routed netlist. Release 1.0's revision B, rebuilt from its steps, must fail.
-     - revision B's floorplan check and scan shift, each with release 1.0's revision B as bad input
+     - Only spare flops with an empty used column are exempt. Revision B's chain report and order are written from its routed netlist. The backlog step's result, whose three flops are on no chain, must fail.
+     - revision B's floorplan check and scan shift, each with the backlog step's result as bad input
    * - S-4
      - high
      - The clock gates' SCE pins are on ``test_mode``. A new flop joined there passes the func proofs, both sign-off modes and the shift simulation, but takes SCD in capture.
@@ -431,13 +431,13 @@ are the review's lesser points.
    * - S-5
      - medium
      - The amended ECO changes revision B's final DEF, so the release-hash check against release 1.0 fails.
-     - The base is held to release 1.0 and D4 to release 1.1. Release 1.0's revision B is rebuilt from its steps and held to release 1.0. The amended revision B's hashes are recorded for release 1.2.
+     - Each configuration is held to the hashes of its latest release, now release 1.4 for all four. The files of earlier releases stay in ``runs/`` and build at their own commits.
      - ``make release-hashes``
    * - S-6
      - low
      - The reach of the unused spare flops was only a note (release 1.0's revision B passed at 160.0 um).
-     - The spare check judges it for revision B. Three attempts to keep it in the reorder and backlog steps broke slew on the backlog logic, so revision B keeps release 1.0's spare flops and the item is open at 160.0 um on the pending list.
-     - run r16; revision B's spare check (open up to the pending row, and the half-used map fails it)
+     - The spare check judges it for revision B. On release 1.0's base it stayed open at 160.0 um (run r16). The base of release 1.4 adds spare clusters beside the respin's inputs, and every flop lies within 147.8 um of an unused spare flop.
+     - runs r16 and r24; revision B's spare check (the half-used map fails it)
    * - S-7
      - low
      - A base hold buffer on a cut link would be left driving nothing.

@@ -454,23 +454,23 @@ The read margin can still be put as a figure. For each macro, the largest
 clock-to-output that a timing view may give and still meet setup at
 ss_100C_1v60 is the derated clock-to-output in use, plus the worst setup slack
 of the paths from its read data, divided by the 1.1 derate. The table gives it
-from the routed block (run r06, ``make report-paths``). It is an estimate and
-never a sign-off figure.
+from the routed base of release 1.4 (run r24, ``make report-paths``). It is an
+estimate and never a sign-off figure.
 
-======  ===================================  ========  ========  ==========
-macro   worst path from the read data        c2q now   slack     largest
-                                             (ns)      (ns)      c2q in a
-                                                                 view (ns)
-======  ===================================  ========  ========  ==========
-CDF0    ring read data                       0.464     +3.943    4.006
-CDF1    ring read data                       0.451     +3.559    3.645
-FS0     ring read data                       0.524     +2.737    2.964
-FS1     ring read data                       0.449     +1.853    2.093
-L6      L7 address                           0.468     +0.741    1.099
-L7      level 6 stage, address match         0.443     +0.511    0.867
-L8      L9 address                           0.424     +0.666    0.991
-L9      leaf stage, node index               0.479     +0.919    1.271
-======  ===================================  ========  ========  ==========
+======  ========  ========  ==========
+macro   c2q now   slack     largest
+        (ns)      (ns)      c2q in a
+                            view (ns)
+======  ========  ========  ==========
+CDF0    0.526     +3.271    3.451
+CDF1    0.485     +3.206    3.355
+FS0     0.440     +2.153    2.357
+FS1     0.447     +1.890    2.125
+L6      0.398     +0.714    1.011
+L7      0.487     +0.781    1.153
+L8      0.465     +0.405    0.790
+L9      0.482     +0.951    1.303
+======  ========  ========  ==========
 
 Against it, the clock-to-output of every SRAM timing view that the kit
 installs, over its load table:
@@ -490,8 +490,8 @@ older 32x256 macro, typical 0 C             0.343 to 0.455   yes
 older 32x256 macro, typical 100 C           5.919 to 7.834   no, on every read
 ==========================================  ===============  ===================
 
-The tightest read is L7's into level 6, which allows 0.87 ns. Only the hot
-view misses, and no installed view says how the two macros used here behave at
+The tightest read is L8's into L9's address, which allows 0.79 ns. Only the
+hot view misses, and no installed view says how the two macros used here behave at
 100 C. The older macro's views also have their own setup times and output
 slews, which the estimate leaves at the typical view's.
 
@@ -541,13 +541,13 @@ met5 wire is off it.
 Sizes
 ~~~~~
 
-The first synthesis gives 232,300 um2 of cells (18,760 cells). Counted at
-their scan-flop size and with 3% of spare cells, that is 277,900 um2. The
-macros take 1,994,800 um2. With taps taking 1.6% of the free rows, 45%
+Synthesis of the RTL of release 1.4 gives 18,649 cells. Counted at their
+scan-flop size (270,100 um2) and with 3% of spare cells, that is 278,200 um2.
+The macros take 1,994,800 um2. With taps taking 1.6% of the free rows, 45%
 utilization asks for a core of 5.16 mm2. The height comes from the stack
 (south channel 46.4 um, halo 10 um, the south row, halos and a band of
 232.8 um, the north row, halo 10 um and north channel 41.9 um), which gives
-1,194.1 um, so the core is 4,323 x 1,194 um and the die 4,343 x 1,216 um. The
+1,194.1 um, so the core is 4,322 x 1,194 um and the die 4,342 x 1,216 um. The
 outline is 3.6:1, narrower than the plan's 4:1, because the cells take half
 the area the plan estimated. Each macro's top edge lies 0.8 um above a multiple
 of 6.9 um, which routes best on this kit.
@@ -566,11 +566,16 @@ L9      south    MX           3,250.4, 67.3        3,933.5, 483.8
 ======  =======  ===========  ===================  ===================
 
 North-row gaps are 60.3 um and south-row channels 100.3 um. Each macro keeps a
-10 um halo, and soft blockages fill the north gaps and the lower half of each
-south channel so that the placer leaves them to the pin buses.
+10 um halo, and soft blockages fill the north gaps and each south channel over
+its whole height so that the placer leaves them to the pin buses. With only the
+lower half of each south channel blocked, repair packed buffers up to the
+channels' mouths, where global route overflowed by one track (run r23).
 
 Spare-cell clusters sit on a grid of 140 um, with a cluster added beside any
-flop that the grid leaves more than 150 um away. Each cluster contains the
+flop that the grid leaves more than 146 um away, so that the moves of later
+stages keep every flop within 150 um. One more cluster goes beside each group
+of flops from which revision B takes its inputs: the profile words' bit 20,
+the status flop and the jitter unit's held profile (*Metal-only respin*). Each cluster contains the
 cells below, at the kit's smallest sizes.
 
 ======================================  =====  ==========
@@ -585,19 +590,20 @@ cluster                                 8      65.06
 
 The clusters go in after the scan chains are stitched, when the cells take
 about 311,000 um2. They are sized for the growth that the clock tree, repair,
-hold buffers and antenna diodes bring afterwards (a factor of 1.17), and each
-cluster takes the number of two-input gates that comes nearest its share,
-which is four. In the routed base (run r05) that gives 175 clusters and 1,400
-cells, 11,386 um2 or 3.13% of the final cell area of 363,866 um2, and every
-flop lies within 107.9 um of a cluster. The final area is larger than
-277,900 x 1.17 (325,100 um2), because repair had already taken the cells past
+hold buffers and antenna diodes bring afterwards (a factor of 1.17). The grid's
+clusters share that budget, and each takes the number of two-input gates that
+comes nearest its share, which is four. The clusters added for reach or for
+the respin come on top. In the routed base (runs r23 and r24) that gives 175
+clusters (170 on the grid, two for reach and three for the respin) and 1,400
+cells, 11,386 um2 or 3.12% of the final cell area of 364,651 um2, and every
+flop lies within 140.2 um of a cluster. The final area is larger than
+278,200 x 1.17 (325,500 um2), because repair had already taken the cells past
 the synthesized estimate before the spares went in, and the clock tree, hold
 buffers and diodes added the rest.
 
 The spare flops' CLK pins are on the ungated clk_core tree. The flow connects
-them to the clk_core net before the tree is built, and in the routed netlist
-of run r05 each of the 175 reaches the clk_core pin through clock buffers only,
-behind no clock gate. Their other inputs (D, SCD and SCE) are tied low, so they
+them to the clk_core net before the tree is built, so each reaches the clk_core
+pin through clock buffers only, behind no clock gate. Their other inputs (D, SCD and SCE) are tied low, so they
 are on no scan chain. The flow writes the map of every spare cell (cluster,
 instance, cell, place) from the routed database, and it is handed off with the
 views.
@@ -621,14 +627,18 @@ that needs the revision takes it from the chip's stepping.
 The base design brings ``root_due``, the release handshake and the clamp select
 near spare clusters, and keeps at least 1 ns of setup slack on the clamp select.
 The reorder bit needs an 8:1 mux on the packet's profile ahead of that select.
-In the routed base (run r05) the eight bit-20 flops of the profile words are
-placed at x = 1,018 to 1,089 um, y = 492 to 620 um, beside the jitter unit's
-held profile flops (``previous_profile``, x = 1,145 to 1,148 um) that select
-among them. The clamp select flop ``u_jitter.order_clamp`` is at x = 1,821.6,
-y = 677.3 um, about 0.75 mm east of them. The mux and the flop that samples
-its output are built from the spare clusters beside the bit-20 flops, so only
-the flop's output runs the 0.75 mm to the select, where the clamp select has
-slack to spare. The slack of that path is given by the revision B sign-off.
+In the routed base of release 1.4 the eight bit-20 flops of the profile words
+are placed at x = 1,008 to 1,061 um, y = 509 to 647 um, beside the jitter
+unit's held profile flops (``previous_profile``, x = 1,130 um) that select
+among them. The clamp select flop ``u_jitter.order_clamp`` is at x = 2,179.5,
+y = 715.4 um, about 1.1 mm east of them. The mux is built from the spare
+clusters beside the bit-20 flops, and the flop that samples it stands between
+them and the select. The backlog flag's logic starts at the register decode
+beside the same flops. Both changes draw on the clusters there, so the base
+adds one beside the bit-20 flops, one beside the status flop and one beside
+the held profile: on the first base of release 1.4, without them, the backlog
+step missed setup by up to 2.0 ns, or slew, where no free spare was left in
+reach (run r23).
 
 A spare flop has no reset pin and is clocked by the ungated clk_core tree
 (*Sizes*), so any new state that a core reset clears is cleared as data, at
@@ -639,13 +649,8 @@ chains in a third step (*Scan stitch*), so revision B is full scan like the
 base, and its chains' order and lengths are its own.
 
 The target is that, after all three steps, every flop of the block lies within
-150 um of a spare flop that is still unused. Revision B misses it: the reorder
-and backlog steps take spare_100 and spare_098 as in release 1.0, which are the
-only spare flops within 150 um of ``u_delay.table_read_data[7]`` and ``[8]``
-and of ``u_jitter.u_lfsr.state[1]`` and ``[5]``, so ``state[5]`` is 160.0 um
-from the nearest unused one. Steps that left those two free were tried three
-times, and each broke the slew limit on the backlog flag's read logic (run
-r16). The figure stands on the pending list.
+150 um of a spare flop that is still unused. On the base of release 1.4 the
+farthest is 147.8 um away (run r24).
 
 Reorder
 ~~~~~~~
@@ -828,22 +833,23 @@ explicit edit list, and changes no other scan point of the block.
   it is a hand-off view (chain, position, instance, clock), as it is for the
   base and D4.
 
-In the routed block (run r16) the three flops take these links. No link runs
-through a hold buffer, and none needs a delay gate.
+In the routed block of release 1.4 (run r24) the three flops take these
+links. No link runs through a hold buffer, and none needs a delay gate.
 
-=======================  =====  ================================  ================================  ======  ========
-flop                     chain  A (its Q feeds F's SCD)           B (its SCD takes F's Q)           length  SCE net
-=======================  =====  ================================  ================================  ======  ========
-release transfer         0      ``u_heap.rel_flow_q[2]``          ``u_heap.rel_flow_q[5]``          834     net5329
-backlog flag             4      ``u_jitter.u_lfsr.state[14]``     ``u_jitter.u_lfsr.state[23]``     834     net8938
-reorder sample           5      ``u_delay.difference[7]``         ``u_delay.difference[2]``         835     net5572
-=======================  =====  ================================  ================================  ======  ========
+=======================  =====  ====================================  ====================================  ======  ========
+flop                     chain  A (its Q feeds F's SCD)               B (its SCD takes F's Q)               length  SCE net
+=======================  =====  ====================================  ====================================  ======  ========
+release transfer         0      ``u_heap.rel_flow_q[5]``              ``u_heap.rel_flow_q[4]``              835     net6087
+backlog flag             0      ``u_regs.g_profile_counter[2]``       ``u_regs.g_profile_counter[2]``       835     net9051
+                                ``.g_count.count[13]``                ``.g_count.count[10]``
+reorder sample           3      ``u_heap.g_flop_level[3].u_nodes``    ``u_heap.g_flop_level[3].u_nodes``    834     net5898
+                                ``.g_entry[1].entry_q[15]``           ``.g_entry[3].entry_q[15]``
+=======================  =====  ====================================  ====================================  ======  ========
 
-The other chains keep the base's lengths (833 flops on chain 2, 834 on chains
-1, 3 and 6, 116 on chain 7) and order. The release-transfer flop lies in the
-south channel beside L6, 281 um from the nearest chain flop, so its link adds
-571 um of wire and its SCE net is 280 um away. The other two links add 27 and
-70 um.
+The other chains keep the base's lengths (834 flops on chains 1, 2, 4, 5 and
+6, 116 on chain 7) and order. The release-transfer flop lies in
+the south channel beside L6, so its link adds 507 um of wire and its SCE net
+is 253 um away. The other two links add 16 and 61 um.
 
 Derivative D4
 -------------
@@ -899,23 +905,25 @@ core this narrow (design review D4-1). Pins, the power grid, the spare grid and
 the scan chains are drawn by the base's rules.
 
 Spare clusters stand on the base's 140 um grid, with one added where a flop
-lies more than 150 um from the grid, and each takes the base's fixed cells.
+lies more than 146 um from the grid, and each takes the base's fixed cells. D4
+takes no clusters for a respin, and its south channels keep the outer half
+free, as its first layout did.
 The base gives each cluster the number of two-input gates whose area comes
 nearest its share of 3% of the expected final cell area. In D4 that was four
 gates a cluster, 2.92% of the final area of the first layout (run r13), so D4
 takes the first count that reaches the share instead, five gates with xor2 as
-the fifth (73.8 um2 a cluster). The routed D4 then has 155 clusters, 1,395
-cells or 3.26% of its final cell area, and every flop lies within 117.7 um of
-a cluster (run r14).
+the fifth (73.8 um2 a cluster). The routed D4 of release 1.4 has 154 clusters,
+1,386 cells or 3.22% of its final cell area, and every flop lies within
+142.4 um of a cluster (run r24).
 
-From the first D4 synthesis (run r13) the cells take 221,700 um2 (17,575
-cells), or 258,600 um2 at their scan-flop size, and 266,400 um2 with 3% of
-spare cells. The seven macros take 1,710,300 um2. At 45% the core is 4.49 mm2,
-so with the base's height of 1,194.1 um it is 3,759.6 x 1,194.1 um (3.15:1)
-and the die 3,779.8 x 1,215.8 um. The outline is 3.15:1, narrower than the
+From D4's synthesis of release 1.4 (run r23) the cells take 223,900 um2
+(18,020 cells), or 260,800 um2 at their scan-flop size, and 268,700 um2 with 3%
+of spare cells. The seven macros take 1,710,300 um2. At 45% the core is
+4.49 mm2, so with the base's height of 1,194.1 um it is 3,763.7 x 1,194.1 um
+(3.15:1) and the die 3,784.0 x 1,215.8 um. The outline is 3.15:1, narrower than the
 base's 3.6:1, because CDF1 takes 1.4% of the cells' area but 14% of the
-macros'. The south row is 2,422.4 um wide and starts 1,035.0 um from the
-core's west edge, so the 300 um east of L9 are kept exactly and 1,035 um lie
+macros'. The south row is 2,422.4 um wide and starts 1,039.1 um from the
+core's west edge, so the 300 um east of L9 are kept exactly and 1,039 um lie
 west of L6.
 
 ======  =======  ===========  ===================  ===================
@@ -924,10 +932,10 @@ macro   row      orientation  lower left (um)      upper right (um)
 CDF0    north    R0           610.4, 736.6         1,293.5, 1,153.1
 FS0     north    R0           1,353.8, 736.6       2,036.9, 1,153.1
 FS1     north    R0           2,097.1, 736.6       2,780.2, 1,153.1
-L6      south    MX           1,045.1, 86.3        1,524.9, 483.8
-L7      south    MX           1,625.2, 86.3        2,105.0, 483.8
-L8      south    MX           2,205.2, 86.3        2,685.0, 483.8
-L9      south    MX           2,785.3, 67.3        3,468.4, 483.8
+L6      south    MX           1,049.3, 86.3        1,529.0, 483.8
+L7      south    MX           1,629.3, 86.3        2,109.1, 483.8
+L8      south    MX           2,209.4, 86.3        2,689.2, 483.8
+L9      south    MX           2,789.4, 67.3        3,472.5, 483.8
 ======  =======  ===========  ===================  ===================
 
 Building D4
@@ -945,8 +953,8 @@ says, so a count that differs from the design's fails it.
 
 D4's floorplan settings and its floorplan patch are applied to a copy of the
 base's flow, which the stages run from. Nothing that D4 adds lies where the
-base's or revision B's layout builds look for inputs, so their databases and
-GDS stay those of release 1.0. The testbench and model that the base and
+base's or revision B's layout builds look for inputs, so D4 changes no input
+of theirs. The testbench and model that the base and
 revision B share with D4 do change, and their benches run again in CI.
 
 Speed grade F85
@@ -954,11 +962,9 @@ Speed grade F85
 
 F85 is the block for the emulator's faster grade, which runs clk_core at
 85 MHz (11.76 ns). It is a new full-mask design with revision B's function,
-built as D4 builds it (the frozen RTL with both revision B patches), with
-``PROFILES`` = 8, all eight macros and the base's outline. One descriptor and
-one pop every four cycles give 21.25 Mpps. The base, revision B and D4 do not
-change, and ``make release-hashes`` holds their final DEFs and GDS to releases
-1.0, 1.2 and 1.1.
+built as D4 builds it (the base RTL with both revision B patches), with
+``PROFILES`` = 8, all eight macros and the outline of release 1.3's base. One
+descriptor and one pop every four cycles give 21.25 Mpps.
 
 Function and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -967,7 +973,7 @@ The function is revision B's, cycle for cycle. The reorder sample, the backlog
 flag and the release-transfer flop come from synthesis and are ordinary scan
 flops, as in D4. F85's sources are a copy of the base's RTL, testbench and
 model with revision B's patches applied. No RTL patch of F85's own is applied,
-because the first placement met every class (below). ``f85/design.patch``
+because the first placement of release 1.3 met every class (below). ``f85/design.patch``
 changes only the clock figures and the constraint names in the design
 description, so F85 runs revision B's bench runs and vector files unchanged at
 11.76 ns.
@@ -1004,9 +1010,9 @@ about -0.02 ns. Our rule was to fix long paths in the RTL while placed timing
 at ss stayed more than about 5% of the period (0.59 ns) short, and only then
 move on to the floorplan and physical work.
 
-We placed revision B's RTL with F85's settings at 11.76 ns and read the worst
-path of every class at ss_100C_1v60 in mode func, with scan flops, clock
-gates, OCV and 0.4 ns of uncertainty (run r19). ``make f85-paths-placed``
+For release 1.3 we placed revision B's RTL with F85's settings at 11.76 ns and
+read the worst path of every class at ss_100C_1v60 in mode func, with scan
+flops, clock gates, OCV and 0.4 ns of uncertainty (run r19). ``make f85-paths-placed``
 times the placed stage with ideal clocks, and ``make f85-paths-placed
 F85_PATH_STAGE=7_cts`` the same placement after the clock tree, which shows
 the gates' early clocks and the skew. The table is from the first layout, the
@@ -1060,17 +1066,18 @@ its clock gate.
 Floorplan and layout
 ~~~~~~~~~~~~~~~~~~~~
 
-The die is the base's, 4,343.32 x 1,215.84 um, so F85 takes the same slot on
-the chip. F85's settings fix it (``die_size``), and stage 1 derives the
-utilization instead of the width. F85's first synthesis gives 235,100 um2 of
-cells, 273,400 um2 at the scan flops' size and 281,600 um2 with 3% of spares,
+The die is release 1.3's base die, 4,343.32 x 1,215.84 um, so F85 takes the
+same slot on the chip (the base of release 1.4 is 0.92 um narrower). F85's
+settings fix it (``die_size``), and stage 1 derives the utilization instead of
+the width. F85's synthesis of release 1.4 gives 235,200 um2 of cells (19,320
+cells), 273,500 um2 at the scan flops' size and 281,700 um2 with 3% of spares,
 and the eight macros take 1,994,800 um2 (2,160,600 um2 with their halos). The
 taps take 1.64% of the rows outside the halos, so on the fixed core of
-4,323.08 x 1,194.08 um the starting utilization is (281,600 + 1,994,800 -
-0.0164 x 2,160,600) / 5,162,100 + 0.0164 = 45.05%. F85's floorplan check holds
-that figure with the base's tolerance of 2 points. The placed block reads
-45.70%, and a copy of the placed DEF without its rows above 1,080 um, a core
-about a tenth lower, fails the check at 50.92%.
+4,323.08 x 1,194.08 um the starting utilization is (281,700 + 1,994,800 -
+0.0164 x 2,160,600) / 5,162,100 + 0.0164 = 45.06%. F85's floorplan check holds
+the figure of the first synthesis, 45.05%, with the base's tolerance of 2
+points. The placed block reads 45.72%, and a copy of the placed DEF without its
+rows above 1,080 um, a core about a tenth lower, fails the check at 50.95%.
 
 The macro rows, pins and power grid are drawn by the base's rules. The scan
 chains and spare clusters follow the base's scheme on F85's own netlist, so
@@ -1082,55 +1089,55 @@ level 5 nodes' clock nets, L8's pin nets and the channel's own wires all turned
 there. F85 keeps the south channels free of logic over their whole height in
 global placement, where the base keeps the outer half free. After that no gcell
 overflowed, and the tree stage's own worst setup (flow constraints, with
-``scan_en`` free) went from +0.312 to +0.400 ns.
+``scan_en`` free) went from +0.312 to +0.400 ns. The base of release 1.4 keeps
+its south channels free in the same way (run r23).
 
-Routing moved some classes. At sign-off (run r20) the tightest are:
+F85 was laid out again for release 1.4 on the mended RTL (run r23). At sign-off
+(run r24) the tightest classes are these, beside release 1.3's (run r20):
 
-================================  ==========  ==========  ============================
-class                             first       signed off  what moved
-                                  placement,
-                                  tree (ns)   (ns)
-================================  ==========  ==========  ============================
-level 4 compare, select           +1.073      +0.503      skew -0.58 ns against -0.41,
-                                                          another endpoint
-L7 read to level 6 stage          +0.527      +0.538
-head_* in                         +0.335      +0.545
-desc_* in                         +1.368      +0.573      cells 4.60 ns against 3.87
-L8 read to level 7 stage          +0.536      +0.578
-L9 read to level 8 stage          +0.521      +0.600
-L6 read to level 5 stage          +0.466      +0.623
-FS1 write                         +0.903      +0.642
-tag_* out                         +1.266      +0.866
-level 0 compare, select           +0.942      +1.157
-================================  ==========  ==========  ============================
+================================  ==========  ==========
+class                             release     release
+                                  1.3 (ns)    1.4 (ns)
+================================  ==========  ==========
+L9 address                        +0.700      +0.175
+L7 address                        +0.642      +0.301
+head_* in                         +0.545      +0.318
+L6 read to level 5 stage          +0.623      +0.436
+FS1 write                         +0.642      +0.472
+L7 read to level 6 stage          +0.538      +0.488
+L8 address                        +0.723      +0.494
+desc_* in                         +0.573      +0.528
+L9 read to level 8 stage          +0.600      +0.539
+level 4 compare, select           +0.503      +0.652
+tag_* out                         +0.866      +0.714
+================================  ==========  ==========
 
-Level 4 lost most to the tree: its worst endpoint moved into the level 4 node
-array, whose clock arrives 0.58 ns before the launching stage register's. The
-parser input lost to routing on the path into ``u_ingress.packet_cycle``. Levels
-1, 2 and 3 sign off at +1.318, +1.435 and +1.038 ns. Hold is +0.092 ns at ff
-on a path from the ingress (``u_ingress.arrival[15]``) to the jitter unit
-(``u_jitter.arrival_held[15]``), which no class of the path report names.
+Release 1.3's address classes are from the first placement with the tree (run
+r19), the others from its sign-off (run r20). The SRAM address classes lost
+most: the read of one macro and the next macro's address share half a cycle,
+and on this layout the L8 to L9 path has 4.40 ns of cells after the read and
+a clock 0.46 ns earlier at L9 than at L8. Hold is +0.097 ns at ff on a parser
+input (``desc_data[25]`` to ``u_ingress.descriptor[25]``).
 
 The port-register offset and the clock-pin slew are the routed block's, read by
-the last stage on the router's extraction.
+the sign-off.
 
 =====================================  ================  =====================================
-target                                 F85 (run r20)     note
+target                                 F85 (run r24)     note
 =====================================  ================  =====================================
-setup, ss, func and shift              +0.505 ns         shift +8.58 ns
-hold, ss and ff                        +0.092 ns         +0.378 ns at ss
-port registers from the mean arrival   0.154 ns at ss    limit 0.353 ns (flow), 0.5 ns
-clock-pin slew at tt                   0.120 ns          limit 0.150 ns
-die                                    4,343.3 x         the base's
+setup, ss, func and shift              +0.176 ns         an estimate at L9's address pins;
+                                                         +0.318 ns without an SRAM pin
+hold, ss and ff                        +0.097 ns         +0.437 ns at ss
+port registers from the mean arrival   0.216 ns at ss    limit 0.353 ns (flow), 0.5 ns
+clock-pin slew at tt                   0.123 ns          limit 0.150 ns
+die                                    4,343.3 x         release 1.3's base die
                                        1,215.8 um
-utilization                            45.05%            from the first synthesis, 45.70% placed
-cells, routed                          29,302            369,100 um2
-spare clusters                         171               3.01% of the final cell area
-spare reach                            141.7 um          limit 150 um
-scan                                   8 chains          5,954 flops, 834 on each clk_core
-                                                         chain, 116 on clk_ring
-static IR drop                         0.048%            limit 3%
-power, workload                        88.0 mW           65.5 mW in the macros
+utilization                            45.06%            at the start, 45.72% placed
+cells, routed                          29,577            370,600 um2
+spare clusters                         170               2.98% of the final cell area
+spare reach                            141.9 um          limit 150 um
+static IR drop                         0.049%            limit 3%
+power, workload                        87.3 mW           65.5 mW in the macros
 throughput (``bench_mpps``)            21.259 Mpps       floor 21.25
 =====================================  ================  =====================================
 
@@ -1138,16 +1145,15 @@ Memories
 ~~~~~~~~
 
 The largest typical-view clock-to-output that still meets setup at ss, with
-the 10% derate, is 0.88 ns for L7, 0.93 ns for L8, 0.95 ns for L6, 0.98 ns
-for L9, 1.61 ns for FS1, 2.08 ns for FS0, 2.95 ns for CDF1 and 3.16 ns for
-CDF0 (run r20, ``make report-paths-f85``). These are estimates. The installed
-typical views give 0.34 to 0.53 ns, and the older 32x256 macro's view at
-1.8 V and 25 C on its slow process 0.49 to 0.65 ns. Only that macro's 100 C
-view (5.9 to 7.8 ns) would miss, on every read, as for the base. The heap's
-SRAM stages are the tightest, since their read and the next macro's address
-share half a cycle. L7 read to the level 6 stage, which the plan put at
--0.02 ns, signs off at +0.538 ns with 3.85 ns of cells after the read against
-4.22 ns in run r06.
+the 10% derate, is 0.53 ns for L8, 0.67 ns for L6, 0.86 ns for L7, 0.90 ns
+for L9, 1.75 ns for FS1, 2.19 ns for FS0, 2.81 ns for CDF0 and 2.88 ns for
+CDF1 (run r24, ``make report-paths-f85``). These are estimates. The installed
+typical view of the 1 kB macro gives 0.34 to 0.48 ns over its load range, so
+L8 keeps a margin at every load. The older 32x256 macro's views at 1.7 V, SS,
+FF and 25 C, and the 2 kB macro's view, reach 0.53 ns only at the heavier ends
+of their load ranges, and the older macro's 100 C view (5.9 to 7.8 ns) would
+miss on every read, as for the base. The heap's SRAM stages are the tightest,
+since their read and the next macro's address share half a cycle.
 
 Verification
 ~~~~~~~~~~~~
@@ -1155,29 +1161,31 @@ Verification
 The locked bench runs on F85's RTL at 11.76 ns, with revision B's runs and
 vector files: 16 of 16 items pass, among them ``test=reorder``,
 ``test=reorder_stall`` and ``test=backlog`` (the head and release links),
-``test=heap`` and ``test=workload``. Line coverage is 100% and branch coverage
-99.63%. Of the mutants 96.7% are killed (95.0% of the control mutants). Two
-survive, the same two as on the base, revision B and D4: ``p0_en`` stuck at 1
-in the 256x32 wrapper of L8 (``u_heap.u_l8.p0_select_n``), and
-``!sweep_row_q[8]`` inverted in the heap's reset sweep. By reasoning on the
-RTL, no test at the ports can catch either. The first adds port-0 reads of L8
-in cycles whose data heap level 7 does not use. The second moves the sweep's
-writes of L6 to L8 from its first 256 cycles to its last, before ``busy``
-falls. The sign-off reports both as survivors, not as set aside, and the bench
-is locked, so they stay as listed weaknesses (the README's open items give the
-reasoning). The synthesized and routed netlists prove
-equivalent to F85's RTL with ``scan_en`` at 0. The sign-off's own comparison
-of the netlist with the RTL rests some compare points on 20,000 random cycles
-instead of a proof: 57 of 18,484 in run r20 (``u_delay.step`` and others) and
-118 in run r19, as its random part differs from run to run.
+``test=heap`` and ``test=workload``. The line-rate bench runs beside it at
+11.76 ns. Line coverage is 100% and branch coverage 99.63%. Of the mutants
+96.7% are killed (90.0% of the control mutants). Three survive, the same three
+as on the base, revision B and D4: ``p0_en`` stuck at 1 in the 256x32 wrapper
+of L8 (``u_heap.u_l8.p0_select_n``), ``!sweep_row_q[8]`` inverted in the
+heap's reset sweep, and the lost reset of the second flop of the ring half's
+bridge reset (``u_ring.u_bridge_ring_reset.stage2``). By reasoning on the RTL,
+no test at the ports can catch any of them with the inputs this specification
+allows. The first adds port-0 reads of L8 in cycles whose data heap level 7
+does not use. The second moves the sweep's writes of L6 to L8 from its first
+256 cycles to its last, before ``busy`` falls. The third clears the ring half
+of the bridge at the first clk_ring edge of a ring reset instead of at once,
+while the ring node is cleared at once and the core half is held in reset, so
+only a ring reset shorter than one clk_ring period would show it. The sign-off
+reports them as survivors, not as set aside, and the locked bench cannot
+change, so they stay as listed weaknesses (the README's open items give the
+reasoning). The synthesized and routed netlists prove equivalent to F85's RTL
+with ``scan_en`` at 0. The sign-off's own comparison of the netlist with the
+RTL rests some compare points on 20,000 random cycles instead of a proof, and
+its random part differs from run to run.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-Nothing of F85 is on the pending list. Slacks at the SRAM pins rest on the
-typical-only view with a derate, so they are estimates. The workload runs at
-exactly four cycles a descriptor, so ``bench_mpps`` (21.259 against 21.25)
-has no margin to lose. The router's extraction after the ECO read one pin
-over the slew limit (FS1 ``din0[7]``, 0.79 ns against 0.75 ns), which the
-sign-off's electrical check, on its own extraction, does not find. The
-sign-off's figure stands.
+Nothing of F85 is on a pending list. Slacks at the SRAM pins rest on the
+typical-only view with a derate, so they are estimates, and F85's worst setup
+path (+0.176 ns) is one. The workload runs at exactly four cycles a
+descriptor, so ``bench_mpps`` (21.259 against 21.25) has no margin to lose.
