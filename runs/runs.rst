@@ -46,6 +46,13 @@ r20    3ee68df (all four)        signoff   +0.400,   0.000     +0.101,   0      
                                            +0.505              +0.092
 r21    3717864 (F85, base)       release   as r20    0.000     as r20    0          0      as r20       r21_release
 r22    43b7010 (all four)        release   as r20    0.000     as r20    0          0      as r20       r22_release
+r23    d51da3e to 8dd07f2        routed,   +0.439,   0.000     +0.071,   0 (1 to 2  0      364,746,     r23_release_1.4
+       (all four, working tree)  ECO       +0.355,             +0.103,   in three          352,743,     _layouts
+                                           +0.065              +0.096    trials)           370,592
+r24    c1b3ba4 (all four,        signoff   +0.277,   0.000     +0.089,   0          0      364,746,     r24_signoff
+       working tree)                       +0.276,             +0.089,                     364,746,
+                                           +0.417,             +0.092,                     352,743,
+                                           +0.176              +0.097                      370,592
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -74,4 +81,10 @@ channels are kept free, and a trial sign-off fails only ``record``. r20 rebuilds
 signs off the four configurations from a clean checkout: ``SIGNOFF PASS`` for each,
 and the other three configurations' files are their releases'. r21 passes the release
 bars on F85 and the base: release 1.3. r22 passes the release bars on all four
-configurations with release 1.3's stage inputs. Each record holds the excerpts of its reports and the layout picture.
+configurations with release 1.3's stage inputs. r23 mends three RTL faults and lays out
+all four configurations again: F85 first misses setup on one path, revision B's ECO
+does not close on the first base in seven trials (figures from the router's extraction),
+and the base is laid out again with spares for a shorter reach, three clusters beside
+revision B's inputs and the south channels kept free (its WNS, hold and area above are the
+flow's, base, D4 and F85). r24 signs off the four configurations of release 1.4:
+``SIGNOFF PASS`` for each. Each record holds the excerpts of its reports and the layout picture.
