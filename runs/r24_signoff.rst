@@ -102,6 +102,6 @@ README's open items give the reasoning why no test at the ports can catch
 them. The sign-off's netlist comparison rests a few compare points on random
 cycles in each run, and no figure of this record rests on them.
 
-What was not run: the release bars (``--release``) and a whole ``make signoff``
-from a clean checkout. The CI command ran on a copy of the tree before this
-record (``ci: 9 passed, 0 failed``).
+What was not run here: the release bars, which passed afterwards (run record
+r25), and a whole ``make signoff`` from a clean checkout. The CI command ran on
+a copy of the tree before this record (``ci: 9 passed, 0 failed``).

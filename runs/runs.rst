@@ -53,6 +53,7 @@ r24    c1b3ba4 (all four,        signoff   +0.277,   0.000     +0.089,   0      
        working tree)                       +0.276,             +0.089,                     364,746,
                                            +0.417,             +0.092,                     352,743,
                                            +0.176              +0.097                      370,592
+r25    1e3cb09 (all four)        release   as r24    0.000     as r24    0          0      as r24       r25_release
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -87,4 +88,4 @@ does not close on the first base in seven trials (figures from the router's extr
 and the base is laid out again with spares for a shorter reach, three clusters beside
 revision B's inputs and the south channels kept free (its WNS, hold and area above are the
 flow's, base, D4 and F85). r24 signs off the four configurations of release 1.4:
-``SIGNOFF PASS`` for each. Each record holds the excerpts of its reports and the layout picture.
+``SIGNOFF PASS`` for each. r25 passes the release bars on all four: release 1.4. Each record holds the excerpts of its reports and the layout picture.
