@@ -54,6 +54,8 @@ r24    c1b3ba4 (all four,        signoff   +0.277,   0.000     +0.089,   0      
                                            +0.417,             +0.092,                     352,743,
                                            +0.176              +0.097                      370,592
 r25    1e3cb09 (all four)        release   as r24    0.000     as r24    0          0      as r24       r25_release
+r26    1e3cb09 (all four,        signoff,  as r24    0.000     as r24    0          0      as r24       r26_clean_signoff
+       clean checkout)           release
 =====  ========================  ========  ========  ========  ========  =========  =====  ===========  ==================
 
 Sign-off verdicts: r02 and r03 ``SIGNOFF OPEN`` (antenna nets and one npc.2
@@ -88,4 +90,6 @@ does not close on the first base in seven trials (figures from the router's extr
 and the base is laid out again with spares for a shorter reach, three clusters beside
 revision B's inputs and the south channels kept free (its WNS, hold and area above are the
 flow's, base, D4 and F85). r24 signs off the four configurations of release 1.4:
-``SIGNOFF PASS`` for each. r25 passes the release bars on all four: release 1.4. Each record holds the excerpts of its reports and the layout picture.
+``SIGNOFF PASS`` for each. r25 passes the release bars on all four: release 1.4. r26 rebuilds release 1.4 from a clean checkout with ``make
+signoff`` and ``make release``: ``SIGNOFF PASS`` for each, the release bars pass on all
+four, and the layouts equal the release hashes. Each record holds the excerpts of its reports and the layout picture.
