@@ -160,3 +160,11 @@ What was not run
 - Releases 1.0 to 1.3 were not rebuilt.
 - The three mutant survivors, the SRAM-pin estimates and the other open items
   of the README stay as they were: this run changes nothing in the design.
+
+CI
+--
+
+``.ci/run`` ran alone on a clean clone of ``8b3d9a8`` (the commit that added
+this record, before this paragraph), with HOME unset and no locked limits
+beside it (``lock`` not applicable). It took 13 minutes 18 seconds and ended
+``ci: 9 passed, 0 failed``.
